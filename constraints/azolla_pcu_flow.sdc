@@ -28,3 +28,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 # Drop hold between the clocks, as they are asynchronous
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Give scan_en to the ring_clk flops the four clk cycles that it has to the
+# clk flops. The 1 ns bound between the clocks would otherwise take it, and
+# once the port delays count from the mean clk arrival it leaves about 100 ps
+# for the scan enable tree. Both sign-off modes hold scan_en constant.
+set_max_delay 4000 -from [get_ports scan_en] -to [get_clocks ring_clk]

@@ -27,5 +27,9 @@ define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram7_256x34 fakera
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.54
 add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.9
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
+# Stack M5 to M8 with four rows of cuts. A stack as tall as the 1.6 um M8
+# strap leaves a 1.54 um tall M6 pad, over the 640 nm that M6.W.2 allows for
+# the height of a shape on horizontal M6; four rows at 0.114 um keep it at
+# 0.40 um.
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114

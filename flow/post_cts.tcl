@@ -133,12 +133,6 @@ unset_input_delay [all_inputs]
 unset_output_delay [all_outputs]
 read_sdc $::env(FLOW_SDC_FILE)
 
-# Give scan_en to the ring_clk flops the four clk cycles that it has to the
-# clk flops. The flow SDC's bound between the clocks otherwise takes it, and
-# with its input delay now counted from the mean clk arrival it leaves about
-# 100 ps for the scan enable tree. Both sign-off modes hold scan_en constant.
-set_max_delay 4000 -from [get_ports scan_en] -to [get_clocks ring_clk]
-
 estimate_parasitics -placement
 report_stage "Clock tree, before repair"
 report_clock_arrival "Clock tree, before repair"

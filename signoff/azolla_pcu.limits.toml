@@ -93,3 +93,9 @@ max = 36
 [[goal]]
 figure = "bench_max_record_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 53% starting utilization of the frozen
+# netlist at 1.2:1, a die of 207.36 x 172.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 35832
