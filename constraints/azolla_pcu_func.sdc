@@ -32,7 +32,8 @@ set_max_fanout 24 [current_design]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the port registers
+# Port budgets count from the mean clock arrival at the clock's registers,
+# the SRAMs left out
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 

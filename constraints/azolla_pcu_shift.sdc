@@ -33,7 +33,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # The tester drives and samples every port at the shift rate and gets half
-# of the period, counted from the mean clock arrival at the port registers
+# of the period, counted from the mean clock arrival at the clock's registers
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 

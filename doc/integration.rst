@@ -1,49 +1,240 @@
 Integration notes
 =================
 
-Azolla-PCU is delivered as one hard macro, ``azolla_pcu``, placed once per
-geometry engine. This document gives what you need to place, time and connect
-it at the GPU top level. The port-level behaviour is in the Azolla-PCU
-interface specification.
+Azolla-PCU is the position-pass cull and factor unit of a geometry engine. It
+is delivered as one flat hard macro, ``azolla_pcu``, in ASAP7 at 1.0 GHz,
+with a die of 207.36 x 172.80 um and eight SRAM macros inside. The GPU places
+eight identical copies, one per geometry engine, and only the
+``ring_node_id`` strap tells them apart. You receive the GDS, the LEF
+abstract, the netlist, Liberty models at SS and FF, SPEF, the SDC of the
+``func`` and ``shift`` modes and the run records. What the ports do, cycle by
+cycle, is in the Azolla-PCU interface specification.
 
-Clocks and resets
------------------
+The block is not signed off yet. The figures below come from Route 2, the
+routed database made at commit dcb6f99, and each table names its run and the
+script or report that gives it. A later closure run will replace them.
 
-.. list-table::
+Views
+-----
+
+``make views`` builds every view into ``build/views/`` from the final routed
+database and checks each one. Note these points when you read them:
+
+* The LEF blocks M1 to M7 over the whole die. On M8 it blocks the SRAM
+  straps and a 0.188 um column under every M9 strap, where the via stacks
+  land, so no M8 wire can cross the block either. M9 holds the supply pins.
+* The Liberty models leave out the block's OCV derates and clock
+  uncertainty, so your constraints must apply them.
+* The SDC files are the block's own constraints. In the hand-off copies the
+  mean clock arrival that the port budgets count from is written as a number
+  for each corner (see Clocks).
+* The DRC and LVS decks were not run on Route 2's GDS, and the router's
+  checker left one M3 corner-spacing marker in it (run record Route 2).
+
+Pins
+----
+
+Each group of signal pins sits on the edge that faces the unit it connects
+to, and the clock, reset, ring and scan pins are on the south edge. The
+positions below are the span of each group along its edge, in um from the
+die's south-west corner (y on the west and east edges, x on the north and
+south edges). The bits of a bus are ordered by placement, not by index, so
+take each pin's position from the LEF.
+
+.. list-table:: Signal pins by edge (Route 2, ``scripts/pin_map.py``)
    :header-rows: 1
 
-   * - port
-     - function
-     - what the top must provide
-   * - ``clk``
-     - 1.0 GHz main clock
-     - the divided command clock, the same clock as the west, north and
-       east neighbours' port registers
-   * - ``ring_clk``
-     - 250 MHz ring clock, asynchronous to ``clk``
-     - the ring master's clock
-   * - ``rst_n``
-     - clk domain reset, active low
-     - asserted together with the reset of the west senders, because points
-       carry no framing
-   * - ``rst_ring_n``
-     - ring domain reset, active low
-     - shared by every ring node and the ring master
-   * - ``scan_en``
-     - scan shift enable
-     - 0 in functional operation
+   * - edge
+     - ports
+     - layers
+     - span (um)
+   * - west
+     - ``hdr_id``, ``hdr_edge``, ``hdr_inside``, ``hdr_bound``
+     - M4, M6
+     - 53.96 to 67.60
+   * - west
+     - ``pt_valid``, ``pt_ready``, ``hdr_valid``, ``hdr_ready``
+     - M6
+     - 84.50 to 85.01
+   * - west
+     - ``pt_x``, ``pt_y``, ``pt_z``, ``pt_w``
+     - M4
+     - 106.57 to 118.76
+   * - north
+     - ``st_valid``
+     - M5
+     - 103.69
+   * - north
+     - ``st_id``, ``st_survive``
+     - M5
+     - 145.74 to 146.70
+   * - east
+     - ``rec_req_valid``, ``rec_req_ready``, ``rec_req_id``,
+       ``rec_rsp_valid``
+     - M6
+     - 110.10 to 112.78
+   * - east
+     - ``rec_rsp_data``
+     - M4, M6
+     - 111.38 to 117.90
+   * - south
+     - ``scan_out``, ``scan_en``, ``scan_in``
+     - M5
+     - 40.43 to 46.57
+   * - south
+     - ``clk``
+     - M5
+     - 107.34
+   * - south
+     - ``ring_node_id``, ``ring_in_*``, ``ring_out_*``
+     - M5, M7
+     - 109.36 to 135.47
+   * - south
+     - ``rst_ring_n``, ``rst_n``
+     - M5
+     - 112.81 to 113.29
+   * - south
+     - ``ring_clk``
+     - M5
+     - 114.06
 
-Both resets may be asserted at any time. They are released inside the macro
-through two-flop synchronizers, so you need not synchronize them.
+.. list-table:: Pin shapes and least pitch (Route 2, ``scripts/pin_map.py``)
+   :header-rows: 1
+
+   * - layer
+     - edges
+     - pins
+     - shape, width x depth (um)
+     - least pitch (um)
+   * - M4
+     - west, east
+     - 301
+     - 0.024 x 0.084
+     - 0.096
+   * - M6
+     - west, east
+     - 142
+     - 0.032 x 0.069
+     - 0.128
+   * - M5
+     - north, south
+     - 170
+     - 0.024 x 0.084
+     - 0.096
+   * - M7
+     - south
+     - 14
+     - 0.032 x 0.069
+     - 0.128
+
+Power and grid
+--------------
+
+``VDD`` and ``VSS`` are pins on M9 only. Each is a set of vertical straps
+that run the height of the core, and the two nets alternate 3.6 um apart.
+You connect to them from above or by continuing the straps in your own grid
+at the same pitch and offset.
+
+.. list-table:: Supply pins (Route 2, ``scripts/pin_map.py``)
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width (um)
+     - pitch (um)
+     - first and last centre, x (um)
+     - y (um)
+   * - ``VDD``
+     - 28
+     - 1.2
+     - 7.2
+     - 6.96 and 201.36
+     - 2.15 to 170.65
+   * - ``VSS``
+     - 29
+     - 1.2
+     - 7.2
+     - 3.36 and 204.96
+     - 2.12 to 170.68
+
+Inside the block, the standard-cell rows have M1 and M2 rails on a 0.54 um
+pitch, joined to the M9 straps by via stacks. There are no M8 straps over
+the rows. Each SRAM has its own grid of M5 straps (0.216 um wide, 2.16 um
+pitch) on its M4 supply pins and M8 straps (1.6 um wide, 10.8 um pitch) that
+join the M9 straps above it. The 7.2 um pitch of the M9 straps puts a whole
+strap of each net over every SRAM, the narrowest included.
+
+Clocks
+------
+
+``clk`` is the 1.0 GHz main clock, divided from the 2.0 GHz command clock
+before it reaches the block. Drive it from the same tree as the port
+registers of the west, north and east neighbours. ``ring_clk`` is the
+250 MHz ring clock, asynchronous to ``clk``, and comes from the ring
+master's clock. Both clocks run at 10 ns in scan shift.
+
+Each clock has one tree from its pin. The table gives the arrival at the
+register clock pins after the clock edge at the pin, under the block's
+functional constraints and taken midway between early and late arrival with
+their 5% derates. The SRAM clock pins are not counted. ``make own-checks``
+runs the script at both corners with the final SPEF and prints these
+figures. To balance the block against its neighbours, make a clock edge
+reach the neighbours' port registers when it reaches the block's registers,
+that is, one mean arrival after it reaches the block's clock pin.
+
+.. list-table:: Clock arrival at the registers (Route 2, 6_final.spef, ``scripts/check_port_skew.tcl``)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - port registers, min to max (ps)
+   * - ``clk``
+     - SS
+     - 11,307
+     - 282.4
+     - 332.3
+     - 372.3
+     - 319.6 to 351.7
+   * - ``clk``
+     - FF
+     - 11,307
+     - 170.1
+     - 200.2
+     - 221.1
+     - 192.1 to 214.4
+   * - ``ring_clk``
+     - SS
+     - 376
+     - 125.3
+     - 127.6
+     - 130.3
+     - 125.3 to 130.3
+   * - ``ring_clk``
+     - FF
+     - 376
+     - 73.9
+     - 75.7
+     - 77.9
+     - 73.9 to 77.9
+
+The Liberty models also carry a range for each clock pin
+(``min_clock_tree_path`` and ``max_clock_tree_path``). Balance against the
+mean in the table, because the port budgets count from it.
 
 Port budgets
 ------------
 
-The budgets are those of the specification and count from the mean clock
-arrival at the macro's port registers. The macro's own constraints drive
-every input from a BUFx4_ASAP7_75t_L and load every output with 4 fF, which
-stands for a neighbour's port buffer and about 20 um of top-level wire. If
-your wire is longer, buffer it at the top.
+Each budget is the part of the clock period that your side of the boundary
+may use. It counts from the clock edge at the mean arrival of the table
+above, which is the mean over every register of that clock. The block's
+port registers lie within 30 ps of that mean. An input budget runs from
+that edge to the data at the block's pin, and an output budget runs from
+the block's pin to your capturing register, setup included. Every minimum
+delay is 0, so data at an input pin must not change before that edge.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +242,8 @@ your wire is longer, buffer it at the top.
    * - ports
      - edge
      - clock
-     - input delay (ps)
-     - output delay (ps)
+     - input (ps)
+     - output (ps)
    * - ``pt_*``, ``hdr_*``
      - west
      - clk
@@ -78,27 +269,230 @@ your wire is longer, buffer it at the top.
      - ring_clk
      -
      - 1600
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - south
+     - ring_clk
+     - 500
+     - 500
+   * - ``scan_in[31:1]``, ``scan_out[31:1]``, ``scan_en``
+     - south
+     - clk
+     - 500
+     - 500
+
+The block's constraints drive every input from a BUFx4_ASAP7_75t_L and load
+every output with 4 fF, which stands for a neighbour's port buffer and about
+20 um of top-level wire. If your wire is longer, buffer it at the top. In the
+``shift`` mode every port gets 5 ns of the 10 ns period.
 
 ``ring_node_id`` is a strap. Tie it at the top to the copy's number, 0 to 7.
+
+Resets
+------
+
+``rst_n`` resets the clk domain and ``rst_ring_n`` the ring domain. Both are
+active low and may be asserted at any time, in any order. Each is released
+inside the block through a two-flop synchronizer, so you need not
+synchronize them. Assert ``rst_n`` together with the reset of the west
+senders, because points carry no framing and the first point after the reset
+is point 0 of a patch. Every ring node and the ring master share
+``rst_ring_n``, because a node in reset forwards nothing.
+
+.. list-table:: Ports during a reset of one domain
+   :header-rows: 1
+
+   * - ports
+     - while ``rst_n`` alone is asserted
+     - while ``rst_ring_n`` alone is asserted
+   * - ``pt_ready``, ``hdr_ready``, ``rec_req_ready``
+     - low from the assertion until two clk edges after the release
+     - unchanged
+   * - ``st_valid``, ``rec_rsp_valid``
+     - low from the first clk edge. The statuses of patches in flight and
+       the responses to accepted requests are lost
+     - unchanged
+   * - ``pt_*``, ``hdr_*``, ``rec_req_*`` inputs
+     - ignored
+     - unchanged
+   * - ``ring_out_*``
+     - the node forwards every packet. Writes for the clk domain are dropped
+       and set ``WRITE_DROPPED``
+     - ``ring_out_valid`` low from the first ring_clk edge, and the node
+       takes no packet
+
+``rst_n`` clears every patch in flight, both queues, the configuration banks
+and their shadow set, and ``BACKLOG_LIMIT``. The coefficient and record
+SRAMs keep their contents. ``rst_ring_n`` leaves the clk domain's
+configuration and traffic alone. Either reset empties the crossing FIFO, and
+a ring write that waits in it is lost. After ``rst_n`` you must therefore
+write the viewport registers and ``FACTOR_K`` again and commit them, and
+write ``BACKLOG_LIMIT`` again if you had changed it. After ``rst_ring_n`` you must
+repeat any write that the ring master sent shortly before it. The full list
+is in the specification (Clocks and resets).
+
+Headers and the ninth point
+---------------------------
+
+The 36-cycle latency counts from a patch's ninth point, so the block takes
+that point only after the patch's header has been accepted in an earlier
+cycle. Points 0 to 7 may lead their header, and headers may lead their
+points by up to 64 patches. Your header source must therefore never wait
+for the ninth point of the same patch, or the two streams deadlock. The
+rule is given in the interface specification (Point and header streams).
+
+Register ring
+-------------
+
+The copies and the ring master form one ring, each node's ``ring_out_*``
+wired to the next node's ``ring_in_*``. A node registers every packet once
+and forwards it. A packet belongs to a node when ``addr[15:13]`` equals its
+``ring_node_id``, so the registers of copy n lie at the ring address
+n x 0x2000 plus their local address. The
+register map, the status word and the order of writes are in the interface
+specification (Register ring, tables Register map and Status word).
+
+Bring each copy up in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ring packets
+     - purpose
+   * - 1
+     - read ``STATUS`` until ``CLK_RESET`` (bit 0) is 0
+     - writes for the clk domain are dropped before then
+   * - 2
+     - for each interval index i from 0 to 255, write ``COEF_DATA0``,
+       ``COEF_DATA1``, ``COEF_DATA2`` and then ``COEF_WRITE`` with data i
+     - load the 68-bit coefficient entries from ``tests/cases/coef_table.hex``,
+       which ``model/coef_table.py`` generates
+   * - 3
+     - write ``VIEW_SX``, ``VIEW_SY``, ``VIEW_OX``, ``VIEW_OY`` and
+       ``FACTOR_K``
+     - fill the shadow set
+   * - 4
+     - write ``CONFIG_COMMIT``
+     - copy the shadow set into a bank and make it current
+   * - 5
+     - read ``STATUS`` until ``COMMIT_PENDING`` (bit 1) is 0, and check that
+       ``WRITE_DROPPED`` (bit 2) is 0
+     - the configuration is in use, and no write was lost
+   * - 6
+     - start the point and header streams
+     -
+
+Load the coefficient table while no patch is in flight, because two
+patches that share an edge could otherwise use different tables. A new
+viewport can be written and committed during traffic (steps 3 to 5), and it
+takes effect at a patch boundary. A commit reaches ``COMMIT_PENDING``
+through the crossing FIFO and a synchronizer, so a read that the node takes
+fewer than six ring_clk cycles after the commit write can still show 0. If
+``WRITE_DROPPED`` is set, clear it by writing 0x4 to ``STATUS`` and repeat
+the writes since the last good read.
 
 Scan
 ----
 
-Chain 0 runs in the ring_clk domain and chains 1 to 31 in the clk domain, at
-most 600 flops each. Shift runs at 100 MHz on both clocks with ``scan_en``
-high. The chains are stitched by placement, so their order is known only
-after each layout run.
+Every flop except the eight reset-synchronizer flops is a scan flop on one
+of 32 chains, and no chain mixes the clock domains. To shift, hold
+``scan_en`` at 1 and run both clocks at 10 ns. Each SDFH stage inverts, so a
+bit comes out inverted from a chain of odd length. The flow stitches the
+chains by placement and writes their order to ``scan_chains.txt`` in its
+results folder, so the lengths change with each layout run.
 
-Hand-off views
---------------
+.. list-table:: Scan chains (Route 2, ``scan_chains.txt``)
+   :header-rows: 1
 
-``make views`` builds the GDS, the LEF abstract, Liberty timing models at SS
-and FF, the netlist, SPEF for each corner and the SDC of both modes into
-``build/views/`` from the final routed database, and checks each one. Each
-Liberty model is written in an OpenROAD session with only its corner loaded,
-from the functional constraints without their driving cell. Note that the
-models leave out the block's OCV derates and uncertainty, so your own
-constraints must apply them, and that their SRAM figures rest on the SRAMs'
-typical-only Liberty. The SDC files source ``/opt/signoff/sdc.tcl`` for the
-port budgets, so read them where that file exists or replace the
-``at_mean_arrival`` lines with the clock names.
+   * - chains
+     - ports
+     - clock
+     - flops each
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ring_clk
+     - 372
+   * - 3, 5 to 9, 15, 17, 21, 25, 28, 30
+     - ``scan_in[n]``, ``scan_out[n]``
+     - clk
+     - 364
+   * - 1, 2, 4, 10 to 14, 16, 18 to 20, 22 to 24, 26, 27, 29, 31
+     - ``scan_in[n]``, ``scan_out[n]``
+     - clk
+     - 365, output inverted
+
+``scripts/scan_shift.py`` shifts a pattern through every chain of Route 2's
+netlist, and all 32 passed with no error.
+
+Power and IR drop
+-----------------
+
+Power was computed by sign-off at TT in the ``func`` mode, from the activity
+of the testbench's workload run on the final netlist without cell delays, so
+glitches are not counted. The run lasts 6,635 ns. For its first 4,240 ns the
+ring loads the coefficient table and no point arrives. Then 260 patches
+stream in at one point per cycle, and the record port serves 663 reads. The
+figure is the average over the whole run, so the power at a sustained one
+point per cycle is higher. It has not been measured.
+
+.. list-table:: Power on the workload (Route 2, sign-off power report)
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - total
+     - 34.7
+   * - SRAMs, all eight
+     - 22.6
+   * - each SRAM
+     - 2.82 to 2.84
+   * - clock tree
+     - 3.6
+   * - registers
+     - 3.7
+   * - logic
+     - 4.8
+   * - leakage, included above
+     - 1.2
+
+Each SRAM draws the clock power of its Liberty view whether or not it is
+accessed (table above). That is above the 2 mW per SRAM that the
+specification sets for the drop analysis, so the drop analysis uses the
+Liberty figure and adds nothing.
+
+Static IR drop was computed at that power with every M9 pin shape of a rail
+taken as an ideal source, because the bump positions are not known. The
+figure therefore shows the drop inside the block from its pins. Your grid's
+drop up to the M9 pins adds to it, and the two levels must share the drop
+budget.
+
+.. list-table:: Static IR drop (Route 2, sign-off ir report)
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - worst place
+     - limit
+   * - ``VDD``
+     - 0.41% (2.84 mV)
+     - clock buffer of ``u_coef0``, (46.98, 46.17) um
+     - 3%
+   * - ``VSS``
+     - 0.45% (3.13 mV)
+     - clock buffer of ``u_batch3``, (122.04, 25.38) um
+     - 3%
+
+Estimates
+---------
+
+The eight SRAMs have typical-only Liberty views, and the same view is used
+at SS and FF. The block's constraints double the derates on them to 10%.
+These figures rest on those views and are estimates:
+
+* every timing result on a path into or out of an SRAM, at both corners;
+* the SRAM power and the total that includes it;
+* the static IR drop, which is computed at that power.
+
+The port arcs of the block's Liberty models start or end at registers, not
+at SRAMs, but the internal timing that the models take as met includes the
+SRAM paths.
