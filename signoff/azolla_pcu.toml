@@ -34,6 +34,12 @@ name = "fakeram7_256x34"
 [[macro]]
 name = "fakeram_256x64"
 
+# power at full traffic, over the workload's measurement window that follows
+# the coefficient load
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 # drivers and loads of every port, as the constraints set them
 [[timing.port]]
 name = "*"
