@@ -19,9 +19,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Run the stages from the clock tree on with eight threads
 FLOW_THREADS = 4
-cts route final: FLOW_THREADS = 8
+cts route eco final: FLOW_THREADS = 8
 
-.PHONY: synth floorplan place cts route final clean-flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/azolla_pcu/base
+ECO_DB       = $(FLOW_RESULTS)/5_4_eco.odb
+ECO_SCRIPTS  = flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl
+
+.PHONY: synth floorplan place cts route eco final clean-flow
 
 synth:
 	$(ORFS) synth
@@ -38,7 +42,17 @@ cts:
 route:
 	$(ORFS) route
 
-final:
+# Repair the routed database, then hand it to the final stage in place of
+# the router's copy, so that fill, the final report and the GDS follow it
+$(ECO_DB): $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(ECO_DB) $(FLOW_RESULTS)/5_route.odb
+
+eco:
+	$(ORFS) route
+	$(MAKE) --no-print-directory FLOW_THREADS=$(FLOW_THREADS) $(ECO_DB)
+
+final: eco
 	$(ORFS) finish
 
 clean-flow:
@@ -50,8 +64,9 @@ clean-flow:
 
 SIGNOFF_CONFIG = signoff/azolla_pcu.toml
 PLACED_DB      = $(FLOW_WORK)/results/asap7/azolla_pcu/base/3_place.odb
+GLOBAL_DB      = $(FLOW_WORK)/results/asap7/azolla_pcu/base/3_3_place_gp.odb
 
-.PHONY: model unit function early floorplan-check picture ci
+.PHONY: model unit function global-place early floorplan-check picture ci
 
 model:
 	python3 model/fp32.py
@@ -66,11 +81,15 @@ unit:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) --out build/signoff/early
+# Run the flow through global placement, which stitches the scan chains
+global-place:
+	$(ORFS) 3_3_place_gp
 
-floorplan-check: place
-	python3 scripts/check_floorplan.py
+early: global-place
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_DB) --out build/signoff/early
+
+floorplan-check: global-place
+	python3 scripts/check_floorplan.py --placed $(GLOBAL_DB)
 
 picture: place
 	openroad -python -exit -no_init scripts/layout_picture.py $(PLACED_DB) build/placed.png 600
@@ -98,6 +117,7 @@ own-checks:
 	status=0; \
 	python3 scripts/check_vt_mix.py $(FINAL_DB) || status=1; \
 	python3 scripts/check_fanout.py $(FINAL_DB) || status=1; \
+	GRID_DB=$(FINAL_DB) openroad -no_init -no_splash -exit scripts/check_grid_pads.tcl || status=1; \
 	SKEW_CORNER=slow $(SKEW) || status=1; \
 	SKEW_CORNER=fast $(SKEW) || status=1; \
 	python3 scripts/netlist_latency.py --netlist $(FINAL_NETLIST) || status=1; \
@@ -115,9 +135,16 @@ VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_DB  ?= $(FINAL_DB)
 VIEWS_GDS ?= $(FINAL_RESULTS)/6_final.gds
 
-VIEWS_RUN      = cd $(VIEWS_WORK) && env VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB)
-VIEWS_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
-VIEWS_STA      = sta -no_splash -threads 4 -exit
+VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/full
+
+VIEWS_RUN       = cd $(VIEWS_WORK) && env VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB)
+VIEWS_OPENROAD  = openroad -no_init -no_splash -threads 4 -exit
+VIEWS_STA       = sta -no_splash -threads 4 -exit
+VIEWS_CHECK_SDC = VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) $(VIEWS_STA) $(CURDIR)/flow/views_check_sdc.tcl
+
+# Run a check on a broken copy, which must fail with the given message
+VIEWS_FAILS = status=0; $(VIEWS_RUN) $(1) > broken_check.log 2>&1 || status=$$?; \
+	cat broken_check.log; test $$status -eq 1 && grep -qF '$(2)' broken_check.log
 
 .PHONY: views
 
@@ -125,7 +152,9 @@ VIEWS_STA      = sta -no_splash -threads 4 -exit
 # written from the functional constraints without their driving cell, which
 # write_timing_model would count into every arc. Each corner gets a session
 # of its own, because with both loaded the fast model takes the slow
-# clock-to-output.
+# clock-to-output. The hand-off constraints count the port budgets from
+# written-in clock arrivals, and their port slacks are compared with those of
+# the sign-off run in VIEWS_SIGNOFF, which must have timed the same database.
 views:
 	mkdir -p $(VIEWS_WORK)
 	rm -f $(VIEWS_DIR)/azolla_pcu*
@@ -138,21 +167,49 @@ views:
 	! grep -n set_driving_cell $(VIEWS_WORK)/azolla_pcu_views.sdc
 	$(VIEWS_RUN) VIEWS_CORNER=ss $(VIEWS_OPENROAD) $(CURDIR)/flow/views_liberty.tcl
 	$(VIEWS_RUN) VIEWS_CORNER=ff $(VIEWS_OPENROAD) $(CURDIR)/flow/views_liberty.tcl
-	cp constraints/azolla_pcu_func.sdc constraints/azolla_pcu_shift.sdc $(VIEWS_DIR)/
-	@echo "views: wrote $(VIEWS_DIR)/azolla_pcu_func.sdc and azolla_pcu_shift.sdc"
-	$(VIEWS_RUN) $(VIEWS_OPENROAD) $(CURDIR)/flow/views_check_lef.tcl
+	for mode in func shift; do \
+		for corner in ss ff; do \
+			$(VIEWS_RUN) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SDC=$(CURDIR)/constraints/azolla_pcu_$$mode.sdc \
+				$(VIEWS_OPENROAD) $(CURDIR)/flow/views_arrival.tcl || exit 1; \
+		done; \
+		$(VIEWS_RUN) VIEWS_MODE=$$mode VIEWS_SDC=$(CURDIR)/constraints/azolla_pcu_$$mode.sdc \
+			tclsh $(CURDIR)/flow/views_sdc.tcl || exit 1; \
+	done
+	$(PYTHON_EXE) flow/views_check_gds.py $(VIEWS_DIR)/azolla_pcu.gds $(VIEWS_DIR)/azolla_pcu.lef
+	LC_ALL=C sed 's/azolla_pcu/azolla_pxu/g' $(VIEWS_DIR)/azolla_pcu.gds > $(VIEWS_WORK)/azolla_pcu_broken.gds
+	$(call VIEWS_FAILS,$(PYTHON_EXE) $(CURDIR)/flow/views_check_gds.py azolla_pcu_broken.gds $(VIEWS_DIR)/azolla_pcu.lef,top cells are azolla_pxu)
+	@echo "views: the layout check fails on the layout with a renamed top cell, as it must"
+	$(VIEWS_RUN) VIEWS_LEF=$(VIEWS_DIR)/azolla_pcu.lef $(VIEWS_OPENROAD) $(CURDIR)/flow/views_check_lef.tcl
+	sed '/^  PIN VDD/,/^  END VDD/s/LAYER M9 ;/LAYER M8 ;/' $(VIEWS_DIR)/azolla_pcu.lef > $(VIEWS_WORK)/azolla_pcu_broken.lef
+	$(call VIEWS_FAILS,VIEWS_LEF=azolla_pcu_broken.lef $(VIEWS_OPENROAD) $(CURDIR)/flow/views_check_lef.tcl,supply pin VDD is on M8)
+	@echo "views: the abstract check fails on the abstract with VDD on M8, as it must"
 	$(VIEWS_RUN) VIEWS_CORNER=ss VIEWS_LIB=$(VIEWS_DIR)/azolla_pcu_ss.lib $(VIEWS_OPENROAD) $(CURDIR)/flow/views_check_liberty.tcl
 	$(VIEWS_RUN) VIEWS_CORNER=ff VIEWS_LIB=$(VIEWS_DIR)/azolla_pcu_ff.lib $(VIEWS_OPENROAD) $(CURDIR)/flow/views_check_liberty.tcl
 	sed 's/pin("st_valid")/pin("st_valid_broken")/' $(VIEWS_DIR)/azolla_pcu_ss.lib > $(VIEWS_WORK)/azolla_pcu_broken.lib
-	grep -q st_valid_broken $(VIEWS_WORK)/azolla_pcu_broken.lib
-	cd $(VIEWS_WORK) && { status=0; \
-	env VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=ss VIEWS_LIB=$(VIEWS_WORK)/azolla_pcu_broken.lib \
-		$(VIEWS_OPENROAD) $(CURDIR)/flow/views_check_liberty.tcl > broken_check.log || status=$$?; \
-	cat broken_check.log; \
-	test $$status -eq 1 && grep -q "LEF pin st_valid (output) is missing from the model" broken_check.log; }
+	$(call VIEWS_FAILS,VIEWS_CORNER=ss VIEWS_LIB=azolla_pcu_broken.lib $(VIEWS_OPENROAD) $(CURDIR)/flow/views_check_liberty.tcl,LEF pin st_valid (output) is missing from the model)
 	@echo "views: the Liberty check fails on the model with a renamed pin, as it must"
-	$(VIEWS_RUN) VIEWS_CORNER=ss $(VIEWS_STA) $(CURDIR)/flow/views_check_netlist.tcl
-	$(VIEWS_RUN) VIEWS_CORNER=ff $(VIEWS_STA) $(CURDIR)/flow/views_check_netlist.tcl
+	for corner in ss ff; do \
+		$(VIEWS_RUN) VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_DIR)/azolla_pcu.v VIEWS_SPEF=$(VIEWS_DIR)/azolla_pcu_$$corner.spef \
+			$(VIEWS_STA) $(CURDIR)/flow/views_check_netlist.tcl || exit 1; \
+	done
+	sed '0,/^ BUFx2_ASAP7_75t_R /s// BUFx2_ASAP7_75t_X /' $(VIEWS_DIR)/azolla_pcu.v > $(VIEWS_WORK)/azolla_pcu_broken.v
+	sed 's/^\(\*[0-9]*\) st_valid$$/\1 st_valid_broken/' $(VIEWS_DIR)/azolla_pcu_ss.spef > $(VIEWS_WORK)/azolla_pcu_broken.spef
+	$(call VIEWS_FAILS,VIEWS_CORNER=ss VIEWS_NETLIST=azolla_pcu_broken.v VIEWS_SPEF=azolla_pcu_broken.spef $(VIEWS_STA) $(CURDIR)/flow/views_check_netlist.tcl,1 without a Liberty cell)
+	grep -q "1 unannotated nets" $(VIEWS_WORK)/broken_check.log
+	@echo "views: the netlist and parasitics check fails on a netlist with an unknown cell and parasitics with a renamed net, as it must"
+	for mode in func shift; do \
+		for corner in ss ff; do \
+			$(VIEWS_RUN) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SDC=$(VIEWS_DIR)/azolla_pcu_$$mode.sdc \
+				VIEWS_SOURCE=$(CURDIR)/constraints/azolla_pcu_$$mode.sdc $(VIEWS_CHECK_SDC) || exit 1; \
+		done; \
+	done
+	sed '1a source /opt/signoff/sdc.tcl' $(VIEWS_DIR)/azolla_pcu_func.sdc > $(VIEWS_WORK)/azolla_pcu_source.sdc
+	$(call VIEWS_FAILS,VIEWS_MODE=func VIEWS_CORNER=ss VIEWS_SDC=azolla_pcu_source.sdc VIEWS_SOURCE=$(CURDIR)/constraints/azolla_pcu_func.sdc $(VIEWS_CHECK_SDC),line 2 still reads the sign-off helper)
+	sed 's/get_ports st_\*/get_ports sx_*/' $(VIEWS_DIR)/azolla_pcu_func.sdc > $(VIEWS_WORK)/azolla_pcu_misspelt.sdc
+	$(call VIEWS_FAILS,VIEWS_MODE=func VIEWS_CORNER=ss VIEWS_SDC=azolla_pcu_misspelt.sdc VIEWS_SOURCE=$(CURDIR)/constraints/azolla_pcu_func.sdc $(VIEWS_CHECK_SDC),message on read)
+	sed '0,/{500 + /s//{520 + /' $(VIEWS_DIR)/azolla_pcu_func.sdc > $(VIEWS_WORK)/azolla_pcu_broken.sdc
+	$(call VIEWS_FAILS,VIEWS_MODE=func VIEWS_CORNER=ss VIEWS_SDC=azolla_pcu_broken.sdc VIEWS_SOURCE=$(CURDIR)/constraints/azolla_pcu_func.sdc $(VIEWS_CHECK_SDC),port slacks differ from sign-off)
+	@echo "views: the constraints check fails on copies that read the helper, name no port or add 20 ps to a budget, as it must"
 	$(VIEWS_RUN) $(VIEWS_STA) $(CURDIR)/flow/views_figures.tcl
 
 # ---------------------------------------------------------------------------
