@@ -678,9 +678,19 @@ snapped to the 0.048 um pitch of the M4 tracks, which start at 0.012 um.
 Power, clock tree and libraries
 -------------------------------
 
-The standard-cell grid uses M1 and M2 rails and M8 and M9 straps joined by via
-stacks. M5 straps over each SRAM pick up its M4 supply pins and join M8.
-Signals route on M2 to M7. The static drop limit is 3% per rail.
+The standard-cell grid uses M1 and M2 rails and M9 straps 1.2 um wide at a
+7.2 um pitch, joined by via stacks of two cut columns. M8 runs only over the
+SRAMs, because M8 straps over the rows block the rail stacks beside them. M5
+straps over each SRAM pick up its M4 supply pins and join M8, and M8 joins M9.
+The M5-to-M8 stacks carry four rows of cuts, so that their M6 pads stay within
+the 640 nm height that M6 allows. Signals route on M2 to M7. The static drop
+limit is 3% per rail.
+
+The static drop analysis feeds each rail over every M9 pin shape, an ideal
+feed, because the bump positions above the block are not known yet. It takes
+each SRAM's power from its Liberty, about 2.8 mW at 1.0 GHz, which is above
+the 2 mW per SRAM that the specification names, so the SRAMs' share of the
+drop is, if anything, overstated.
 
 ``clk`` has one tree from its south-edge pin. The SRAM clock pins are taken
 off the tree builder's sinks and connected to the register tree afterwards.
@@ -689,3 +699,42 @@ Registers at ports on all four edges arrive within 30 ps of their mean.
 Flops and clock buffers start in LVT. SLVT may replace at most 32% of the
 cells. No data net drives more than 24 loads. The clock and ``scan_en`` are
 the only exceptions.
+
+Timing closure
+--------------
+
+Timing is repaired at both corners after the clock tree and again at global
+route, with a 25% margin on slew and capacitance and 10 ps on hold, because
+extraction read up to 22% more slew than the placement estimate and routing
+took about 9 ps of hold at FF (Route 2 kept 0.7 ps of its 10 ps).
+
+The routed database then goes through an ECO stage before fill and GDS. It
+extracts the routed database as sign-off does and times the ``func`` and
+``shift`` modes at SS and FF, one session each. It repairs on the extracted
+parasitics with the following margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - margin
+     - reason
+   * - slew, capacitance
+     - 10%
+     - the extraction is sign-off's own, so only the nets that the ECO
+       reroutes can differ from their estimate
+   * - setup
+     - 5 ps
+     - the same rerouted nets
+   * - hold
+     - 6 ps
+     - hold inside a block reads 4 to 6 ps worse in flat timing at the top
+       than in the block alone
+
+The ECO legalizes only new and changed cells, reroutes the nets whose pins
+changed, and then checks the whole routed database with the router's own
+rules. The router counts its markers as it routes, and a patch that it adds
+at the end of a pass can break spacing to a neighbour that the pass did not
+hold, so the nets of every marker that the fresh check finds are routed again,
+up to three times.
+

@@ -1,0 +1,240 @@
+# Post-route ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(FLOW_DIR)/stage_report.tcl
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+
+# Margins, derived in the specification (Timing closure, ECO margins)
+set slew_margin 10
+set cap_margin 10
+set setup_margin 5
+set hold_margin 6
+
+# Extract a database and time it in each mode at each corner, one session
+# for each, as sign-off does. The sessions run side by side, one thread each.
+proc extract_and_time {odb tag} {
+  set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
+  set log $::env(LOG_DIR)/5_4_eco_$tag
+  exec env ECO_ODB=$odb ECO_SPEF=$spef \
+    openroad -no_init -no_splash -threads 1 -exit $::env(FLOW_DIR)/eco_extract.tcl >& $log.extract.log
+  set jobs {}
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      lappend jobs "env ECO_ODB=$odb ECO_SPEF=$spef ECO_MODE=$mode ECO_CORNER=$corner\
+        openroad -no_init -no_splash -threads 1 -exit $::env(FLOW_DIR)/eco_timing.tcl >$log.$mode.$corner.log 2>&1"
+    }
+  }
+  exec sh -c "[join $jobs { & }] & wait"
+  set figures {}
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set text [read [set channel [open $log.$mode.$corner.log]]]
+      close $channel
+      if {![regexp {ECO timing: (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)} $text -> \
+          setup tns hold hold_tns hold_count slew cap]} {
+        utl::error FLW 961 "ECO timing of $tag in $mode at $corner gave no figures, see $log.$mode.$corner.log"
+      }
+      dict set figures $mode,$corner [list $setup $tns $hold $hold_tns $hold_count $slew $cap]
+    }
+  }
+  return [list $spef $figures]
+}
+
+proc print_figures {title figures} {
+  puts "ECO: $title (ps; counts of endpoints or pins)"
+  puts [format "  %-5s %-6s %9s %10s %9s %10s %6s %5s %5s" mode corner "setup WNS" "setup TNS" \
+    "hold WNS" "hold TNS" "holds" slew cap]
+  dict for {key values} $figures {
+    lassign [split $key ,] mode corner
+    puts [format "  %-5s %-6s %9.1f %10.1f %9.1f %10.1f %6d %5d %5d" $mode $corner {*}$values]
+  }
+}
+
+# Record every instance and the pins on every net
+proc snapshot {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Destroy the wires of the named nets, so that the router routes them anew
+proc destroy_wires {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+
+proc route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+
+# Check the whole routed database with the router's rules, in tiles of
+# about 40 um, and return the nets of every marker. One check of the whole
+# die took 42 GB; a tile takes about 8 GB and 45 s on four threads. The bare
+# check also reports markers on the edges of its own work areas, so some of
+# the nets are routed again without need, which costs nothing extra because
+# each detailed route passes over the whole die anyway.
+proc check_routes {tag} {
+  set die [[ord::get_db_block] getDieArea]
+  set columns 5
+  set rows 5
+  set width [expr {([$die xMax] - [$die xMin] + $columns - 1) / $columns}]
+  set height [expr {([$die yMax] - [$die yMin] + $rows - 1) / $rows}]
+  set marker_file $::env(REPORTS_DIR)/5_4_eco_check_$tag.rpt
+  set text ""
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {[$die xMin] + $column * $width}]
+      set y [expr {[$die yMin] + $row * $height}]
+      set tile_file $::env(REPORTS_DIR)/5_4_eco_check_tile.rpt
+      drt::check_drc -box [list $x $y [expr {min($x + $width, [$die xMax])}] [expr {min($y + $height, [$die yMax])}]] \
+        -output_file $tile_file
+      append text [read [set channel [open $tile_file]]]
+      close $channel
+    }
+  }
+  set channel [open $marker_file w]
+  puts -nonewline $channel $text
+  close $channel
+  set markers [regexp -all {violation type:} $text]
+  set nets [lmap net [lsort -unique [regexp -all -inline {net:\S+} $text]] {string range $net 4 end}]
+  puts "ECO: check $tag found $markers markers on [llength $nets] nets, listed in $marker_file"
+  return $nets
+}
+
+# Extract and time the router's database
+set before [extract_and_time $results/5_3_fillcell.odb before]
+print_figures "before, the router's database" [lindex $before 1]
+foreach corner {slow fast} {
+  read_spef -corner $corner [lindex $before 0]
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+report_stage "ECO, before repair"
+puts [format "ECO: flow constraints, %d slew and %d capacitance violations" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+# Check the router's database before any change
+set marker_nets [check_routes router]
+
+# Take out the filler cells and start an incremental global route
+remove_fillers
+set cells_before [snapshot]
+set pins_before [net_pins]
+source $::env(FLOW_DIR)/global_route.tcl
+global_route -start_incremental
+
+# Repair slew, capacitance and fanout, then setup, then hold
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+# Legalize only the new and changed cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find what the repair changed
+set cells_after [snapshot]
+set pins_after [net_pins]
+set added 0
+set changed 0
+set removed 0
+set added_masters {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    incr added
+    dict incr added_masters [lindex $state 0]
+  } elseif {[dict get $cells_before $name] ne $state} {
+    incr changed
+  }
+}
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    incr removed
+  }
+}
+set touched {}
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend touched $name
+    continue
+  }
+  foreach pin $pins {
+    set inst [join [lrange [split $pin /] 0 end-1] /]
+    if {[dict get $cells_after $inst] ne [dict get $cells_before $inst]} {
+      lappend touched $name
+      break
+    }
+  }
+}
+puts "ECO: $added cells added, $changed resized or moved, $removed removed, [llength $touched] nets to reroute"
+dict for {master count} $added_masters {
+  puts "  added $count $master"
+}
+if {!($added + $changed + $removed)} {
+  puts "ECO: the repair found nothing to change"
+}
+
+# Reroute the changed nets together with the nets of every marker that the
+# fresh check of the router's database found. The router counts its own
+# markers as it goes, and a patch that it adds at the end of a pass can break
+# corner spacing to a neighbour that the pass did not hold, which only a
+# check of the whole routed database shows.
+set destroyed [destroy_wires [lsort -unique [concat $touched $marker_nets]]]
+global_route -end_incremental
+puts "ECO: rerouting $destroyed nets, [llength $touched] for the repair and [llength $marker_nets] for markers"
+if {[llength $touched] || [llength $marker_nets]} {
+  route
+}
+
+# Fill the rows again and write the database
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $results/5_4_eco.odb
+
+# Extract and time the result
+set after [extract_and_time $results/5_4_eco.odb after]
+print_figures "before, the router's database" [lindex $before 1]
+print_figures "after" [lindex $after 1]
+puts "ECO: $added cells added, $changed resized or moved, $removed removed, $destroyed nets rerouted"
