@@ -221,8 +221,8 @@ views:
 
 signoff:
 	$(MAKE) final
-	$(MAKE) views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -142,8 +142,17 @@ report_stage "ECO, before repair"
 puts [format "ECO: flow constraints, %d slew and %d capacitance violations" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
-# Check the router's database before any change
-set marker_nets [check_routes router]
+# Check the router's database before any change. Clock nets keep their
+# wires, because the timing repair below relies on their delays.
+set marker_nets {}
+foreach name [check_routes router] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    puts "ECO: clock net $name has a marker and keeps its wires"
+  } else {
+    lappend marker_nets $name
+  }
+}
 
 # Take out the filler cells and start an incremental global route
 remove_fillers

@@ -3,9 +3,25 @@ Run records
 
 Each row is one run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty. Hold is at the
-fast corner. Figures before the clock tree use ideal clocks, and figures
-that involve the SRAMs rest on their typical-only Liberty, so they are
-estimates.
+fast corner (FF) unless the cell names another corner. Figures before the
+clock tree use ideal clocks, and figures that involve the SRAMs rest on their
+typical-only Liberty, so they are estimates.
+
+Flow rows take their figures from the flow's reports, and sign-off rows from
+the report of the sign-off run. Where the two differ on the same database,
+the flow's figure is given in parentheses.
+
+Area is the standard-cell area without the SRAMs, tap cells, fill or decap.
+For synthesis it is the Yosys area of the netlist less the SRAMs' Liberty area
+(6,518 um2), before scan replacement. Utilization is the figure that the flow
+and sign-off report. It counts the standard cells, the tap cells and the eight
+SRAMs (6,671 um2 by their LEF outlines) over the core of 203.04 x 168.48 um
+(34,208 um2), and leaves out fill and decap.
+
+DRC is the detailed router's count of violations. In a sign-off row it is the
+count of sign-off's routing check, followed by the DRC deck's count where the
+deck ran. An empty cell means that the run did not reach the stage that gives
+the figure.
 
 .. list-table::
    :header-rows: 1
@@ -19,10 +35,12 @@ estimates.
      - overflow
      - DRC
      - area (um2)
+     - utilization
      - record
    * - reciprocal check
      - e5cf87c
      - model
+     -
      -
      -
      -
@@ -38,7 +56,8 @@ estimates.
      -
      -
      -
-     - 17,406 to 20,046
+     - 10,888 to 13,529 (before scan)
+     -
      - Point buffer depth
    * - placement 1
      - 77b2af0
@@ -46,47 +65,74 @@ estimates.
      - +22.8
      - 0
      - -10.8 (before hold repair)
-     - not run
-     - not run
-     - 17,269 synthesized, 53.6% utilization
+     -
+     -
+     - 11,534
+     - 53.6%
      - Placement 1
    * - routed 1, clock tree
      - b8b9de6
      - clock tree and repair
      - +1.8
      - 0
-     - +7.4 (FF)
+     - +7.4
      -
      -
-     - 12,871 cells only
+     - 12,871
+     - 57.5%
      - Routed 1
    * - routed 1, global route
      - b8b9de6
      - global route
      - +0.1
      - 0
-     - +10.0 (FF)
+     - +10.0
      - 0
      -
-     - 12,887 cells only
+     - 12,887
+     - 57.5%
      - Routed 1
    * - routed 1, final
      - b8b9de6
      - GDS
      - +32.9
      - 0
-     - -7.2 (SS)
+     - +0.2 (SS -7.2)
      - 0
      - 0
-     - 12,887 cells only, 58% utilization
+     - 12,887
+     - 57.5%
      - Routed 1
    * - signoff 1
      - b8b9de6
      - full sign-off run
-     - setup met
+     - +32.9
      - 0
-     - -10.8 (SS, scan_in[5])
+     - +0.2 (SS -10.8, scan_in[5])
      - 0
-     - 14 (M6.W.2)
-     - 12,887 cells only
+     - 1 (Corner_Spacing, M3), deck 14 (M6.W.2) on 76 of 378 windows
+     - 12,887
+     - 57.5%
      - Signoff 1
+   * - route 1
+     - b8b9de6
+     - GDS, sign-off timing and layout groups
+     - +32.9
+     - 0
+     - +0.2 (SS -10.8)
+     - 0
+     - 1 (Corner_Spacing, M3)
+     - 12,887
+     - 57.5%
+     - Route 1
+   * - route 2
+     - dcb6f99
+     - GDS, sign-off timing and layout groups
+     - +27.8 (flow +24.6)
+     - 0
+     - +0.7 (SS +8.4)
+     - 0
+     - 1 (Corner_Spacing, M3)
+     - 12,885
+     - 57.5%
+     - Route 2
