@@ -222,7 +222,7 @@ views:
 signoff:
 	$(MAKE) final
 	status=0; \
-	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

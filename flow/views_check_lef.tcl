@@ -1,7 +1,16 @@
 # Abstract check
 
-set lef $::env(VIEWS_DIR)/azolla_pcu.lef
+set lef $::env(VIEWS_LEF)
 set failures {}
+
+# Planned edge of each port group, and the pin layers of each edge
+set planned {
+  {^(pt|hdr)_} west
+  {^st_} north
+  {^rec_} east
+  {^(ring_|clk$|rst|scan_)} south
+}
+set edge_layers {west {M4 M6} east {M4 M6} north {M5 M7} south {M5 M7}}
 
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 puts "views_check_lef: reading $lef"
@@ -50,6 +59,9 @@ foreach mterm [$master getMTerms] {
   set layers [lsort -unique $layers]
   if {[$mterm getSigType] in {POWER GROUND}} {
     dict set supplies $name "[$mterm getSigType] on [join $layers {, }]"
+    if {$layers ne "M9"} {
+      lappend failures "supply pin $name is on [join $layers {, }], not M9 alone"
+    }
     continue
   }
   incr signals
@@ -58,7 +70,23 @@ foreach mterm [$master getMTerms] {
     lappend failures "signal pin $name touches [llength $edges] edges of the outline"
     continue
   }
-  dict update by_edge [lindex $edges 0] entry {
+  set edge [lindex $edges 0]
+  set expected ""
+  foreach {pattern group_edge} $planned {
+    if {[regexp $pattern $name]} {
+      set expected $group_edge
+      break
+    }
+  }
+  if {$expected ne $edge} {
+    lappend failures "signal pin $name is on the $edge edge, not the planned [expr {$expected eq {} ? {none} : $expected}]"
+  }
+  foreach layer $layers {
+    if {$layer ni [dict get $edge_layers $edge]} {
+      lappend failures "signal pin $name is on $layer, which is no pin layer of the $edge edge"
+    }
+  }
+  dict update by_edge $edge entry {
     dict incr entry [string tolower [$mterm getIoType]]
     foreach layer $layers {
       dict set entry layers $layer 1

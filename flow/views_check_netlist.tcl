@@ -1,7 +1,6 @@
 # Netlist and parasitics check at one corner
 
 set start [clock seconds]
-set views $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
 set failures {}
 
@@ -11,7 +10,7 @@ source [file dirname [info script]]/views_libraries.tcl
 puts "views_check_netlist: $corner corner, read [read_corner_libraries $corner] Liberty files"
 
 # Link the netlist with the kit
-set netlist $views/azolla_pcu.v
+set netlist $::env(VIEWS_NETLIST)
 puts "views_check_netlist: reading $netlist"
 read_verilog $netlist
 link_design azolla_pcu
@@ -39,7 +38,7 @@ if {[llength $physical_only]} {
 # Read the parasitics back. A driver with no load, such as the tree
 # builder's dummy loads and unused SRAM outputs, has no wire to annotate, so
 # it is counted apart.
-set spef $views/azolla_pcu_$corner.spef
+set spef $::env(VIEWS_SPEF)
 puts "views_check_netlist: reading $spef"
 read_spef $spef
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

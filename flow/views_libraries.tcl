@@ -12,7 +12,11 @@ proc read_corner_libraries {corner} {
       if {[llength $found] != 1} {
         error "expected one $kit_corner Liberty file for $group $flavour, found [llength $found]"
       }
-      read_liberty [lindex $found 0]
+      set library [lindex $found 0]
+      if {$group eq "SEQ"} {
+        set library [fix_clock_gates $library]
+      }
+      read_liberty $library
       incr count
     }
   }
@@ -21,4 +25,22 @@ proc read_corner_libraries {corner} {
     incr count
   }
   return $count
+}
+
+# Copy a sequential library without the condition on the clock gates'
+# enabled falling arc. With scan_en held high, OpenSTA otherwise passes no
+# rising clock edge through any gate, and the shift mode loses its registers.
+proc fix_clock_gates {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";(?=\n\s*cell_fall)} $text {} text]
+  if {$count == 0} {
+    error "$path has no clock gate arc to fix"
+  }
+  set copy $::env(VIEWS_DIR)/work/[file tail $path]
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  return $copy
 }
