@@ -1,12 +1,13 @@
 Design review
 =============
 
-The architecture was reviewed before design work by reviewers who had no part
-in it and worked from the requirements and the plan alone. Each finding below
-came with a failing case, and each is fixed in the design as it stands. A
-second reading of the plan later raised four more cases (S1 to S4), and each
-of them held. The last column names the bench run (``test=NAME`` of the
-top-level testbench), the run record or the script that shows the fix.
+The architecture of Azolla-PCU was reviewed before design work by reviewers
+who had no part in it and worked from the requirements and the architecture
+alone. Every finding came with a failing case, and each is fixed in the design
+as it stands. A second reading of the architecture later raised four more
+cases (S1 to S4), and each of them held. The last column names the bench run
+that shows the fix (you start it with ``test=NAME`` on the top-level
+testbench), or else the run record or the script.
 
 Ordinary operation
 ------------------
@@ -54,9 +55,10 @@ Ordinary operation
      - medium
      - Slots 3 to 8 of the point buffer had no function.
      - Slots are claimed at issue and held until the engine reads them, 26
-       cycles, so three slots are the least for full rate. The plan's
-       "points lead headers by the depth" no longer applies after S2.
-     - ``test=late_headers``, ``test=workload``, synthesis record
+       cycles, so three slots are the least for full rate. The original rule
+       that points may lead headers by the depth no longer applies after S2.
+     - ``test=late_headers``, ``test=workload``, run record Point buffer
+       depth
 
 Limits, errors and mode changes
 -------------------------------
@@ -78,7 +80,7 @@ Limits, errors and mode changes
        domain. Writes for the clk domain in reset are dropped and flagged.
        The configuration is write-only.
      - ``test=reset_clk``, ``test=reset_ring``, four-state reset simulation
-       on the final netlist (Signoff 1)
+       on the final netlist (run record Signoff 1)
    * - L2
      - high
      - Synthesis-inserted clock gates kept the synchronous reset behind the
@@ -86,7 +88,7 @@ Limits, errors and mode changes
      - Clock gates are instantiated in the RTL, with the reset in the enable
        and ``scan_en`` on the test enable. Synthesis inserts none.
      - four-state reset simulation and scan shift simulation on the final
-       netlist (Signoff 1)
+       netlist (run record Signoff 1)
    * - L3
      - high
      - ``pt_ready`` stayed high for the rest of the cycle in which ``rst_n``
@@ -130,12 +132,12 @@ Budgets
      - Tuning the depth to a cell count would add unused logic.
      - The depth is set from the slot lifetime, within the specification's
        range, and the placed count is reported against the estimate.
-     - first synthesis record
+     - first synthesis in the run record Point buffer depth
    * - B3
      - medium
      - Adding 2 mW to each SRAM's own 2.82 mW would analyse 4.82 mW.
      - No macro power is added. The SRAM clocks are not gated.
-     - sign-off power and drop on the routed design (Signoff 1)
+     - sign-off power and drop on the routed design (run record Signoff 1)
    * - B4
      - medium
      - A north-flush macro's pins fell half an M4 track off the grid.

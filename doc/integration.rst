@@ -7,8 +7,8 @@ with a die of 207.36 x 172.80 um and eight SRAM macros inside. The GPU places
 eight identical copies, one per geometry engine, and only the
 ``ring_node_id`` strap tells them apart. You receive the GDS, the LEF
 abstract, the netlist, Liberty models at SS and FF, SPEF, the SDC of the
-``func`` and ``shift`` modes and the run records. What the ports do, cycle by
-cycle, is in the Azolla-PCU interface specification.
+``func`` and ``shift`` modes and the run records. The Azolla-PCU interface
+specification gives what the ports do, cycle by cycle.
 
 The block is not signed off yet. The figures below come from Route 2, the
 routed database made at commit dcb6f99, and each table names its run and the
@@ -177,10 +177,10 @@ Each clock has one tree from its pin. The table gives the arrival at the
 register clock pins after the clock edge at the pin, under the block's
 functional constraints and taken midway between early and late arrival with
 their 5% derates. The SRAM clock pins are not counted. ``make own-checks``
-runs the script at both corners with the final SPEF and prints these
-figures. To balance the block against its neighbours, make a clock edge
-reach the neighbours' port registers when it reaches the block's registers,
-that is, one mean arrival after it reaches the block's clock pin.
+runs ``scripts/check_port_skew.tcl`` at both corners with the final SPEF and
+prints these figures. To balance the block against its neighbours, make a
+clock edge reach the neighbours' port registers when it reaches the block's
+registers, that is, one mean arrival after it reaches the block's clock pin.
 
 .. list-table:: Clock arrival at the registers (Route 2, 6_final.spef, ``scripts/check_port_skew.tcl``)
    :header-rows: 1
@@ -287,49 +287,6 @@ every output with 4 fF, which stands for a neighbour's port buffer and about
 
 ``ring_node_id`` is a strap. Tie it at the top to the copy's number, 0 to 7.
 
-Resets
-------
-
-``rst_n`` resets the clk domain and ``rst_ring_n`` the ring domain. Both are
-active low and may be asserted at any time, in any order. Each is released
-inside the block through a two-flop synchronizer, so you need not
-synchronize them. Assert ``rst_n`` together with the reset of the west
-senders, because points carry no framing and the first point after the reset
-is point 0 of a patch. Every ring node and the ring master share
-``rst_ring_n``, because a node in reset forwards nothing.
-
-.. list-table:: Ports during a reset of one domain
-   :header-rows: 1
-
-   * - ports
-     - while ``rst_n`` alone is asserted
-     - while ``rst_ring_n`` alone is asserted
-   * - ``pt_ready``, ``hdr_ready``, ``rec_req_ready``
-     - low from the assertion until two clk edges after the release
-     - unchanged
-   * - ``st_valid``, ``rec_rsp_valid``
-     - low from the first clk edge. The statuses of patches in flight and
-       the responses to accepted requests are lost
-     - unchanged
-   * - ``pt_*``, ``hdr_*``, ``rec_req_*`` inputs
-     - ignored
-     - unchanged
-   * - ``ring_out_*``
-     - the node forwards every packet. Writes for the clk domain are dropped
-       and set ``WRITE_DROPPED``
-     - ``ring_out_valid`` low from the first ring_clk edge, and the node
-       takes no packet
-
-``rst_n`` clears every patch in flight, both queues, the configuration banks
-and their shadow set, and ``BACKLOG_LIMIT``. The coefficient and record
-SRAMs keep their contents. ``rst_ring_n`` leaves the clk domain's
-configuration and traffic alone. Either reset empties the crossing FIFO, and
-a ring write that waits in it is lost. After ``rst_n`` you must therefore
-write the viewport registers and ``FACTOR_K`` again and commit them, and
-write ``BACKLOG_LIMIT`` again if you had changed it. After ``rst_ring_n`` you must
-repeat any write that the ring master sent shortly before it. The full list
-is in the specification (Clocks and resets).
-
 Headers and the ninth point
 ---------------------------
 
@@ -338,7 +295,8 @@ that point only after the patch's header has been accepted in an earlier
 cycle. Points 0 to 7 may lead their header, and headers may lead their
 points by up to 64 patches. Your header source must therefore never wait
 for the ninth point of the same patch, or the two streams deadlock. The
-rule is given in the interface specification (Point and header streams).
+Azolla-PCU interface specification (Point and header streams) gives the exact
+rule.
 
 Register ring
 -------------
@@ -347,9 +305,9 @@ The copies and the ring master form one ring, each node's ``ring_out_*``
 wired to the next node's ``ring_in_*``. A node registers every packet once
 and forwards it. A packet belongs to a node when ``addr[15:13]`` equals its
 ``ring_node_id``, so the registers of copy n lie at the ring address
-n x 0x2000 plus their local address. The
-register map, the status word and the order of writes are in the interface
-specification (Register ring, tables Register map and Status word).
+n x 0x2000 plus their local address. You find the register map, the status
+word and the order of writes in the Azolla-PCU interface specification
+(Register ring, tables Register map and Status word).
 
 Bring each copy up in this order:
 
@@ -390,6 +348,49 @@ through the crossing FIFO and a synchronizer, so a read that the node takes
 fewer than six ring_clk cycles after the commit write can still show 0. If
 ``WRITE_DROPPED`` is set, clear it by writing 0x4 to ``STATUS`` and repeat
 the writes since the last good read.
+
+Resets
+------
+
+``rst_n`` resets the clk domain and ``rst_ring_n`` the ring domain. Both are
+active low and may be asserted at any time, in any order. Each is released
+inside the block through a two-flop synchronizer, so you need not
+synchronize them. Assert ``rst_n`` together with the reset of the west
+senders, because points carry no framing and the first point after the reset
+is point 0 of a patch. Every ring node and the ring master share
+``rst_ring_n``, because a node in reset forwards nothing.
+
+.. list-table:: Ports during a reset of one domain
+   :header-rows: 1
+
+   * - ports
+     - while ``rst_n`` alone is asserted
+     - while ``rst_ring_n`` alone is asserted
+   * - ``pt_ready``, ``hdr_ready``, ``rec_req_ready``
+     - low from the assertion until two clk edges after the release
+     - unchanged
+   * - ``st_valid``, ``rec_rsp_valid``
+     - low from the first clk edge. The statuses of patches in flight and
+       the responses to accepted requests are lost
+     - unchanged
+   * - ``pt_*``, ``hdr_*``, ``rec_req_*`` inputs
+     - ignored
+     - unchanged
+   * - ``ring_out_*``
+     - the node forwards every packet. Writes for the clk domain are dropped
+       and set ``WRITE_DROPPED``
+     - ``ring_out_valid`` low from the first ring_clk edge, and the node
+       takes no packet
+
+``rst_n`` clears every patch in flight, both queues, the configuration banks
+and their shadow set, and ``BACKLOG_LIMIT``. The coefficient and record
+SRAMs keep their contents. ``rst_ring_n`` leaves the clk domain's
+configuration and traffic alone. Either reset empties the crossing FIFO, and
+a ring write that waits in it is lost. After ``rst_n`` you must therefore
+write the viewport registers and ``FACTOR_K`` again and commit them, and
+write ``BACKLOG_LIMIT`` again if you had changed it. After ``rst_ring_n`` you
+must repeat any write that the ring master sent shortly before it. The
+Azolla-PCU specification (Clocks and resets) gives the full list.
 
 Scan
 ----
@@ -489,9 +490,9 @@ The eight SRAMs have typical-only Liberty views, and the same view is used
 at SS and FF. The block's constraints double the derates on them to 10%.
 These figures rest on those views and are estimates:
 
-* every timing result on a path into or out of an SRAM, at both corners;
-* the SRAM power and the total that includes it;
-* the static IR drop, which is computed at that power.
+* every timing result on a path into or out of an SRAM, at both corners
+* the SRAM power and the total that includes it
+* the static IR drop, which is computed at that power
 
 The port arcs of the block's Liberty models start or end at registers, not
 at SRAMs, but the internal timing that the models take as met includes the

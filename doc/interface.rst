@@ -1,12 +1,13 @@
 Azolla-PCU interface specification
 ==================================
 
-This document gives what you see at the ports of ``azolla_pcu`` and in its
-registers, fully enough to verify the block from. Cycle numbers count cycles
-of the port's clock. A transfer takes place on a rising edge at which valid
-and ready are both high, and "accepted in cycle t" means the transfer on the
-edge that ends cycle t. The arithmetic behind every result is given in the
-Azolla-PCU specification.
+``azolla_pcu`` takes a point stream and a header stream on its west edge,
+reports each patch's survival on its north edge, answers record requests on
+its east edge and is configured through a register ring on its south edge.
+Cycle numbers count cycles of the port's clock. A transfer takes place
+on a rising edge at which valid and ready are both high, and "accepted in
+cycle t" means the transfer on the edge that ends cycle t. You find the
+arithmetic behind every result in the Azolla-PCU specification.
 
 Ports
 -----
@@ -169,18 +170,6 @@ Every output is driven from a register, except that the three ready outputs
 are also gated low by their domain's reset as soon as it is asserted.
 ``scan_out`` is tied low until the flow stitches the chains.
 
-Reset
------
-
-While ``rst_n`` is low, and until two clk edges after it rises, ``pt_ready``,
-``hdr_ready`` and ``rec_req_ready`` are low and ``st_valid`` and
-``rec_rsp_valid`` are low from the first clk edge. ``pt_ready`` falls in the
-same cycle as ``rst_n``, so no point is taken on the edge that starts a reset.
-After reset the next point is point 0 of a patch, and the next header belongs
-to it. While ``rst_ring_n`` is low ``ring_out_valid`` is low from the first
-ring_clk edge and the node takes no packet. The Azolla-PCU specification lists
-what each reset clears.
-
 Point and header streams
 ------------------------
 
@@ -190,22 +179,23 @@ the nine points 9n to 9n + 8 counted from reset.
 
 ``pt_ready`` is low in a cycle when any of these holds:
 
-* ``rst_n`` is asserted or was released less than two edges ago;
-* the next point is the ninth point of patch n, and header n was not accepted
-  in an earlier cycle;
-* the backlog (points accepted and not yet issued, counting the one in the
-  port register) is at or above ``BACKLOG_LIMIT``;
-* the point queue SRAM holds 63 or more unread words, which only a
+* The next point is the ninth point of patch n, and header n was not accepted
+  in an earlier cycle.
+* The backlog (points accepted and not yet issued, counting the one in the
+  port register) is at or above ``BACKLOG_LIMIT``.
+* The point queue SRAM holds 63 or more unread words, which only a
   ``BACKLOG_LIMIT`` above 63 can reach.
+* ``rst_n`` is asserted or was released less than two edges ago.
 
-``hdr_ready`` is low in reset and while the block holds 64 headers that the
-patch engine has not yet taken. It can also fall for one cycle when the patch
-engine takes a header while three or more are held, because the refill read
-of the single-port header SRAM takes that cycle. Outside reset and a full
-queue it is never low for two cycles in a row, so headers can always run at
-one per cycle in bursts and at one per patch on average. Both ready outputs come from registers. A
-sender may hold valid high while ready is low, and may drop valid at any time
-while no transfer takes place.
+``hdr_ready`` is low while the block holds 64 headers that the patch engine
+has not yet taken, and in reset. It can also fall for one cycle when the
+patch engine takes a header while three or more are held, because the refill
+read of the single-port header SRAM takes that cycle. Outside reset and a
+full queue it is never low for two cycles in a row, so headers can always run
+at one per cycle in bursts and at one per patch on average.
+
+Both ready outputs come from registers. You may hold valid high while ready is
+low, and you may drop valid at any time while no transfer takes place.
 
 Status and latency
 ------------------
@@ -214,24 +204,25 @@ For each patch, in the order of its header, ``st_valid`` is high for one
 cycle with ``st_id`` equal to ``hdr_id`` and ``st_survive`` equal to the
 record's bit 60. ``st_id`` and ``st_survive`` hold their values while
 ``st_valid`` is low. The status comes at most 36 cycles after the cycle in
-which the patch's ninth point is accepted, and the record is written in the
+which the patch's ninth point is accepted, and the record is written on the
 same edge that raises ``st_valid``. With the reset value of ``BACKLOG_LIMIT``
-this holds for any traffic. The status port has no ready, because the
+this bound holds for any traffic. The status port has no ready, because the
 scheduler always takes it.
 
 Record port
 -----------
 
 A request accepted in cycle t gets ``rec_rsp_valid`` high for one cycle, with
-the record of ``rec_req_id`` on ``rec_rsp_data``, in cycle t + 4, or t + 5 if
-its SRAM read, or that of a request ahead of it, was delayed by a record write
-of the same bank. Responses come in request
-order. ``rec_rsp_data`` holds its value while ``rec_rsp_valid`` is low. The
-response has no ready, because the tessellator always takes it.
-``rec_req_ready`` is low in reset. Outside reset it is low only in a cycle s
-in which a record is written (the edge that ends cycle s - 1), a request to
-the written bank was accepted in cycle s - 3 and another request was accepted
-in cycle s - 2.
+the record of ``rec_req_id`` on ``rec_rsp_data``, in cycle t + 4. The
+response comes in cycle t + 5 instead when a record write of the same bank
+delayed its SRAM read or that of a request ahead of it. Responses come in
+request order. ``rec_rsp_data`` holds its value while ``rec_rsp_valid`` is
+low. The response has no ready, because the tessellator always takes it.
+
+Outside reset ``rec_req_ready`` is low only in a cycle s in which a record is
+written (on the edge that ends cycle s - 1), a request to the written bank
+was accepted in cycle s - 3 and another request was accepted in cycle s - 2.
+In reset it is low.
 
 A read and a record write of the same patch ID meet in this way. Let the
 patch's status be output in cycle s, so that its record is written on the edge
@@ -244,13 +235,13 @@ Register ring
 -------------
 
 The ring is a chain of nodes, one per copy of the block, and a ring master.
-A packet is ``valid``, ``write``, ``addr`` and ``data``. Each node registers
-every packet once and forwards it, so while ``ring_out_valid`` is high
-``ring_out_*`` equals ``ring_in_*`` one ring_clk cycle earlier, with one
-exception: a read (``write`` low) of this
-node's ``STATUS`` leaves with ``data`` replaced by the status word. A packet
-belongs to this node when ``addr[15:13]`` equals ``ring_node_id``, and
-``addr[12:0]`` is the local address. A write to this node is forwarded
+A packet consists of ``valid``, ``write``, ``addr`` and ``data``. Each node
+registers every packet once and forwards it, so while ``ring_out_valid`` is
+high ``ring_out_*`` equals ``ring_in_*`` one ring_clk cycle earlier. The one
+exception is a read (``write`` low) of this node's ``STATUS``, which leaves
+with ``data`` replaced by the status word. A packet belongs to this node when
+``addr[15:13]`` equals ``ring_node_id``, and ``addr[12:0]`` is then the local
+address. A write to this node is forwarded
 unchanged after it takes effect. Writes to local addresses outside the map are
 ignored, and reads of them are forwarded unchanged.
 
@@ -268,7 +259,8 @@ ignored, and reads of them are forwarded unchanged.
      - ring_clk
      - 3:0
      - 0
-     - read: status word. Write: a 1 in bit 2 clears ``WRITE_DROPPED``
+     - a read returns the status word, and a write with bit 2 set clears
+       ``WRITE_DROPPED``
    * - 0x010
      - ``VIEW_SX``
      - clk
@@ -350,8 +342,8 @@ ignored, and reads of them are forwarded unchanged.
      - a commit waits for its bank (synchronized into ring_clk)
    * - 2
      - ``WRITE_DROPPED``
-     - sticky: a clk-domain write was dropped because the clk domain was in
-       reset or the crossing FIFO was full
+     - sticky, set when a clk-domain write was dropped because the clk
+       domain was in reset or the crossing FIFO was full
    * - 31:3
      -
      - zero
@@ -375,14 +367,28 @@ hold the reset values.
 Coefficient table
 ~~~~~~~~~~~~~~~~~
 
-Write ``COEF_DATA0``, ``COEF_DATA1`` and ``COEF_DATA2``, then ``COEF_WRITE``
-with the interval index, for each of the 256 entries. Each ``COEF_WRITE``
-writes both coefficient SRAMs in one cycle, in a cycle in which no point
-issues, so each point reads a whole old or a whole new entry. Load the table
-while no patch is in flight, because two patches that share an edge could
-otherwise use different tables. The coefficient SRAMs are not cleared by
-reset, and results are unknown until the table is loaded. The staging
-register keeps its contents after a ``COEF_WRITE``.
+To load the table, write ``COEF_DATA0``, ``COEF_DATA1`` and ``COEF_DATA2``,
+then ``COEF_WRITE`` with the interval index, for each of the 256 entries.
+Each ``COEF_WRITE`` writes both coefficient SRAMs in one cycle in which no
+point issues, so each point reads a whole old or a whole new entry. Load the
+table while no patch is in flight, because two patches that share an edge
+could otherwise use different tables. The staging register keeps its contents
+after a ``COEF_WRITE``. The coefficient SRAMs are not cleared by reset, and
+results are unknown until the table is loaded.
+
+Reset
+-----
+
+While ``rst_n`` is low, and until two clk edges after it rises, ``pt_ready``,
+``hdr_ready`` and ``rec_req_ready`` are low. ``pt_ready`` falls in the same
+cycle as ``rst_n``, so no point is taken on the edge that starts a reset.
+``st_valid`` and ``rec_rsp_valid`` are low from the first clk edge of the
+reset. After reset the next point is point 0 of a patch, and the next header
+belongs to it.
+
+While ``rst_ring_n`` is low, ``ring_out_valid`` is low from the first ring_clk
+edge and the node takes no packet. The Azolla-PCU specification (Clocks and
+resets) lists what each reset clears.
 
 Meeting points
 --------------
@@ -395,7 +401,8 @@ Meeting points
    * - record write and record read of one bank in one cycle
      - the write first, the read one cycle later
    * - record read of a patch ID near its status output
-     - new record from three cycles before the status on (see Record port)
+     - the new record for requests from three cycles before the status on
+       (see Record port)
    * - two ring writes to one register
      - the later value stands
    * - shadow write and a waiting commit
@@ -403,9 +410,9 @@ Meeting points
    * - ``COEF_WRITE`` and a point issue
      - the write takes the cycle, the point issues one cycle later
    * - ``COEF_WRITE`` and a point of the same interval in flight
-     - each point reads a whole entry, old or new; the order is free
+     - each point reads a whole entry, old or new, and the order is free
    * - ring write for the clk domain while ``rst_n`` is asserted
-     - dropped, ``WRITE_DROPPED`` set
+     - the write is dropped and sets ``WRITE_DROPPED``
    * - ring read of ``STATUS`` and a write clearing it in the same node
      - packets are handled in ring order, one a cycle
    * - header and ninth point in the same cycle

@@ -11,10 +11,11 @@ so one patch every nine cycles. The GPU holds eight identical copies, one per
 geometry engine.
 
 The block is one flat hard macro named ``azolla_pcu`` in ASAP7, with eight SRAM
-macros and about 50,000 placed cells. The ports, the register map and the
-ordering rules at the ports are given in the Azolla-PCU interface
-specification. This document gives the structure, the arithmetic bit by bit,
-the latencies and the physical plan.
+macros. The architecture estimated about 50,000 placed cells. The routed block
+has about 95,000, because the arithmetic at full precision, the scan flops and
+the hold buffers that the SRAM inputs need are far larger than the estimate
+allowed for (see Point buffer slots). You find the ports, the register map and
+the ordering rules at the ports in the Azolla-PCU interface specification.
 
 Block structure
 ---------------
@@ -93,89 +94,45 @@ Clocks and resets
      - 10 ns
      - ring node, status word, write side of the crossing FIFO
 
-``clk`` arrives already divided from the 2.0 GHz command clock. The command
-clock never enters the block.
+``clk`` arrives already divided from the 2.0 GHz command clock, and the
+command clock never enters the block.
 
-Each domain has its own active-low reset. ``rst_n`` and ``rst_ring_n`` are
-asserted asynchronously and released through a two-flop synchronizer in their
-own domain. Every other flop is reset synchronously from the synchronizer
-output, because no ASAP7 scan flop has an asynchronous reset. The ready outputs
-are gated by the synchronizer output, which falls as soon as the raw reset is
-asserted, so no handshake completes on the edge that starts a reset.
+Each domain has its own active-low reset, ``rst_n`` for the clk domain and
+``rst_ring_n`` for the ring domain. Both are asserted asynchronously and
+released through a two-flop synchronizer in their own domain. Every other
+flop is reset synchronously from the synchronizer output, because no ASAP7
+scan flop has an asynchronous reset. The ready outputs are gated by the
+synchronizer output, which falls as soon as the raw reset is asserted, so no
+handshake completes on the edge that starts a reset.
 
 A reset of one domain alone has these effects:
 
 * ``rst_n`` alone clears every patch in flight, both queues, the point buffer,
   the status and record port registers, the shadow set and both configuration
-  banks. The coefficient and record SRAMs keep their contents. The ring keeps
-  running. Ring writes for the clk domain that arrive while it is in reset are
-  dropped, and the sticky bit ``WRITE_DROPPED`` of the status word is set. The
-  west senders must be reset with ``rst_n``, because points carry no framing,
-  and the first point after reset is point 0 of a patch.
-* ``rst_ring_n`` alone clears the ring node and its status word. The clk domain
-  keeps its configuration and its traffic. Every node on the ring and the ring
-  master share ``rst_ring_n``, because a node in reset forwards nothing.
-* Either reset clears both pointers of the crossing FIFO, so that the two sides
-  never disagree about its contents. Each side takes its FIFO reset from a
-  synchronizer in its own domain whose asynchronous clear is the AND of both
+  banks. The coefficient and record SRAMs keep their contents, and the ring
+  keeps running. Ring writes for the clk domain that arrive while it is in
+  reset are dropped, and they set the sticky bit ``WRITE_DROPPED`` of the
+  status word. The west senders must be reset with ``rst_n``, because points
+  carry no framing, and the first point after reset is point 0 of a patch.
+* ``rst_ring_n`` alone clears the ring node and its status word. The clk
+  domain keeps its configuration and its traffic. Every node on the ring and
+  the ring master share ``rst_ring_n``, because a node in reset forwards
+  nothing.
+* Either reset clears both pointers of the crossing FIFO, so that the two
+  sides never disagree about its contents. Each side takes its FIFO reset from
+  a synchronizer in its own domain whose asynchronous clear is the AND of both
   raw resets. A write that sits in the FIFO when either reset is asserted is
   lost.
-
-Modes
------
-
-The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
-10 ns and ``scan_en`` is held at 1 by case analysis. Every flop except the
-reset synchronizers' is a scan flop. The clock gates take ``scan_en`` on their
-test enable, so every chain shifts. Chains never mix clock domains, never end
-on a synchronizer's first stage, and hold at most 600 flops each. Chain 0
-(``scan_in[0]`` to ``scan_out[0]``) holds the ring_clk domain, and chains 1 to
-31 hold the clk domain. The RTL ties ``scan_out`` low and leaves ``scan_in``
-unread, and the flow stitches the chains by placement.
-
-Scan chains
-~~~~~~~~~~~
-
-After the floorplan, the flow swaps each flop that synthesis maps for the
-SDFH of the same drive strength and threshold voltage, and connects its SE
-pin to ``scan_en``. The eight flops of the reset synchronizers ``u_rst_clk``,
-``u_rst_ring``, ``u_rst_fifo_clk`` and ``u_rst_fifo_ring`` stay plain. After
-global placement the flow stitches the chains by location.
-
-.. list-table::
-   :header-rows: 1
-
-   * - chain
-     - ports
-     - clock
-     - flops
-   * - 0
-     - ``scan_in[0]``, ``scan_out[0]``
-     - ``ring_clk``
-     - every ring_clk scan flop
-   * - 1 to 31
-     - ``scan_in[n]``, ``scan_out[n]``
-     - ``clk``
-     - the clk scan flops, shared so that lengths differ by at most one
-
-To shift, hold ``scan_en`` at 1 and clock both domains. A bit applied at
-``scan_in[n]`` reaches ``scan_out[n]`` after as many rising edges as the chain
-has flops. SDFH has only an inverting output, so each stage inverts the bit,
-and it arrives inverted when the chain length is odd. Each chain runs through
-a vertical stripe of the placed flops in an even number of lanes, so that
-both of its ends lie near the scan pins on the south edge. The order changes
-with each placement, and the flow writes it to ``scan_chains.txt`` in its
-results folder. No chain crosses a clock domain, so no lockup latch is
-needed, and no flop that captures data from the other domain ends a chain.
 
 Pipeline and latency
 --------------------
 
-Points arrive in row-major order of the domain grid. Point k of a patch sits
-at (u, v) = ((k mod 3)/2, (k div 3)/2). Headers and points are paired by order.
+Points arrive in row-major order of the domain grid, and point k of a patch
+sits at (u, v) = ((k mod 3)/2, (k div 3)/2). Headers and points are paired by
+order.
 
-A point accepted at the pins in cycle 0, with nothing ahead of it, moves as
-follows. Edge n is the rising edge that ends cycle n - 1.
+The table follows a point that is accepted at the pins in cycle 0 with nothing
+ahead of it. Edge n is the rising edge that ends cycle n - 1.
 
 .. list-table::
    :header-rows: 1
@@ -216,11 +173,22 @@ follows. Edge n is the rising edge that ends cycle n - 1.
      - 27
      - record SRAM write, status output register
 
-The latency from a patch's ninth point at the west pins to its status output
-and its record write is therefore 27 cycles on the bypass. The specification's
-bound is 36 cycles, because the scheduler starts the second pass on a timer.
-The nine spare cycles cover stages added in timing closure and the point
-backlog.
+On the bypass, a patch's status output and record write therefore come 27
+cycles after its ninth point at the west pins. The bound is 36 cycles, because
+the scheduler starts the second pass on a timer. The nine spare cycles cover
+stages added in timing closure and the point backlog.
+
+Record port
+~~~~~~~~~~~
+
+A request accepted at the pins in cycle 0 gets its response in cycle 4. The
+port register is loaded at edge 1, the bank request register at edge 2, the
+SRAM is read at edge 3 and the response register is loaded at edge 4. A
+record write and a read of the same bank in one cycle are resolved in favour
+of the write, because the write has the 36-cycle deadline. The read then takes
+place one cycle later, and its response comes in cycle 5. With at most one
+record write every nine cycles (see Ninth-point rule), a request meets at most
+one collision, so every response comes within 5 cycles.
 
 Ninth-point rule
 ~~~~~~~~~~~~~~~~
@@ -240,16 +208,18 @@ The backlog is the number of points accepted at the pins and not yet issued.
 A point that finds a backlog of b points ahead of it issues b cycles later,
 and one cycle more if it passes through the queue SRAM. The issue stage loses
 a cycle for each coefficient write. ``pt_ready`` is held low while the backlog
-is at or above ``BACKLOG_LIMIT``. The reset value of ``BACKLOG_LIMIT`` is 36 -
-27 - 2 = 7, which leaves one cycle for a coefficient write bubble during the
-wait. Whenever a stage is added to the pipeline the reset value is lowered by
-one. A larger value can be written through the ring, for example to absorb
-bursts in a mode where the scheduler's timer is longer, at the cost of the
-latency bound. Note that once points pass through the queue SRAM, its single
-port is busy in nearly every cycle, and the issue stage can then wait a few
-cycles for a prefetched word. The bench's pause run saw a patch latency
-of 75 cycles at a limit of 40, where the rule above gives 72. At the reset
-value points never pass through the SRAM and the rule is exact.
+is at or above ``BACKLOG_LIMIT``. The reset value of ``BACKLOG_LIMIT`` is
+36 - 27 - 2 = 7, which leaves one cycle for a coefficient write bubble during
+the wait. Whenever a stage is added to the pipeline, the reset value is
+lowered by one.
+
+You can write a larger value through the ring, for example to absorb bursts in
+a mode where the scheduler's timer is longer, at the cost of the latency
+bound. Note that once points pass through the queue SRAM, its single port is
+busy in nearly every cycle, and the issue stage can then wait a few cycles for
+a prefetched word. The bench's pause run saw a patch latency of 75 cycles at a
+limit of 40, where the rule above gives 72. At the reset value points never
+pass through the SRAM, and the rule is exact.
 
 Point buffer slots
 ~~~~~~~~~~~~~~~~~~
@@ -263,16 +233,16 @@ meanwhile. The hold is decoded from registered state and stops only the issue
 stage, so the pipeline behind it never stalls.
 
 Counted from the acceptance of point 0, a slot is busy from the issue of
-point 0 at edge 2 to its release at E1 of the ninth point, edge 27, so about
-26 cycles, or 2.9 patch intervals. Three slots are therefore the least that sustain one
-point per cycle, and ``POINT_BUFFER_PATCHES`` is accepted from 2 to 8. It is
-set to 3. The first synthesis gave between 83,000 and 104,000 cells over the
-whole range, so no depth comes near the estimate of 50,000, and 3 is the
-least depth that keeps the full rate (2 slots sustain 691 points per 1000
+point 0 at edge 2 to its release at E1 of the ninth point (edge 27), about 26
+cycles or 2.9 patch intervals. Three slots are therefore the least that
+sustain one point per cycle. ``POINT_BUFFER_PATCHES`` is accepted from 2 to 8
+and is set to 3. The first synthesis gave between 83,000 and 104,000 cells
+over the whole range, so no depth comes near the estimate of 50,000, and 3 is
+the least depth that keeps the full rate (2 slots sustain 691 points per 1000
 cycles). Each stage added between the issue register and E1 lengthens the
 slot lifetime by one cycle. Beyond 27 cycles three slots no longer sustain
-the full rate, and the depth must then be raised to 4 (run record: point
-buffer depth).
+the full rate, and the depth must then be raised to 4 (see the run record
+Point buffer depth).
 
 Configuration banks
 ~~~~~~~~~~~~~~~~~~~
@@ -281,33 +251,23 @@ The viewport scales sx and sy, the offsets ox and oy and the factor scale k
 are held in two banks. Ring writes change a shadow set, which no patch reads.
 A write to ``CONFIG_COMMIT`` requests a copy of the whole shadow set into the
 bank that is not current. The copy waits until no patch in flight uses that
-bank, and the bank then becomes current in the same cycle. The issue stage
-latches the current bank with each patch's point 0 and gives it to all nine
-points, so every point of a patch and its factors use one complete set. A
-patch counts as in flight from the issue of its point 0 until its record
-write. The status bit ``COMMIT_PENDING`` is high from the commit write until
-the copy. The copy takes the shadow set as it is in the cycle of the copy.
+bank, and the bank then becomes current in the same cycle. The copy takes the
+shadow set as it is in the cycle of the copy. The issue stage latches the
+current bank with each patch's point 0 and gives it to all nine points, so
+every point of a patch and its factors use one complete set. A patch counts
+as in flight from the issue of its point 0 until its record write. The status
+bit ``COMMIT_PENDING`` is high from the commit write until the copy.
 
 Coefficient writes
 ~~~~~~~~~~~~~~~~~~
 
 A coefficient entry (68 bits) is assembled in a staging register from three
-ring writes and written to both coefficient SRAMs in one cycle by a write to
-``COEF_WRITE``. The issue stage gives that cycle by issuing no point in it.
-No point ever reads a half-written entry. A table load during traffic gives
-each point a consistent entry, but two patches that share an edge may then use
-different tables, so you must load the table while no patch is in flight.
-
-Record port
-~~~~~~~~~~~
-
-A request accepted at the pins in cycle 0 gets its response in cycle 4: the
-port register at edge 1, the bank request register at edge 2, the SRAM read at
-edge 3 and the response register at edge 4. A record write and a read of the
-same bank in one cycle are resolved in favour of the write, because the write
-has the 36-cycle deadline. The read then takes place one cycle later and its
-response comes in cycle 5. With at most one record write every nine cycles a
-request meets at most one collision, so every response comes within 5 cycles.
+ring writes. A write to ``COEF_WRITE`` then writes the entry to both
+coefficient SRAMs in one cycle, and the issue stage gives that cycle by
+issuing no point in it. No point ever reads a half-written entry. A table load
+during traffic gives each point a consistent entry, but two patches that share
+an edge may then use different tables, so you must load the table while no
+patch is in flight.
 
 Arithmetic
 ----------
@@ -315,8 +275,8 @@ Arithmetic
 Floating point
 ~~~~~~~~~~~~~~
 
-All floating-point values are IEEE 754 binary32 (FP32). The rules below hold
-for every FP32 operation of the block.
+All floating-point values are IEEE 754 binary32 (FP32). These rules hold for
+every FP32 operation of the block:
 
 * An input with a zero exponent field is flushed to zero of the same sign
   before use.
@@ -327,17 +287,18 @@ for every FP32 operation of the block.
 * An exact zero sum is +0, except that (-0) + (-0) is -0.
 * Any NaN result is the quiet NaN 0x7FC00000. No NaN payload is observable at
   the ports.
-* Infinities follow IEEE 754: inf - inf and 0 x inf are NaN.
+* Infinities follow IEEE 754, so inf - inf and 0 x inf are NaN.
 
 Comparisons treat +0 and -0 as equal, and any comparison with a NaN is false.
-The minimum of two values is NaN if either is NaN, otherwise the first
-operand when it is less than or equal to the second, otherwise the second.
+The minimum of two values is NaN if either is NaN. Otherwise it is the first
+operand when that is less than or equal to the second, and the second
+operand when it is not.
 
 Plane tests
 ~~~~~~~~~~~
 
 For each point, after flushing x, y, z and w, the block forms six distances,
-each by one FP32 addition or a negation:
+each by one FP32 addition or a negation.
 
 .. list-table::
    :header-rows: 1
@@ -369,44 +330,25 @@ in point order, with the minimum held so far as the first operand and the new
 distance as the second. Negating a NaN gives the quiet NaN 0x7FC00000. The
 point pipeline does not use the header.
 
-In E1 to E8 the header's bound is flushed and turned into d. A NaN bound,
-whatever its sign bit, never culls. A bound with the sign bit set (including -0 and -infinity) or
-equal to +0 gives d = +0, so a plane is only ever widened. Otherwise d is the
-bound. The patch is beyond plane p when its minimum m[p] is not NaN and
-m[p] > d. The survival bit is 0 when the patch is beyond at least one plane
-and 1 otherwise. Because the minimum involves no rounding, this is exactly the
-rule that a patch is culled only when all nine points lie beyond one plane. A
-NaN distance makes its plane's minimum NaN, so that plane never culls. The
-survival bit depends on nothing else.
+In E1 to E8 the header's bound is flushed and turned into d. A positive bound
+is d itself. A bound with the sign bit set (including -0 and -infinity) or
+equal to +0 gives d = +0, so a plane is only ever widened. A NaN bound,
+whatever its sign bit, never culls. The patch is beyond plane p when its
+minimum m[p] is not NaN and m[p] > d. The survival bit is 0 when the patch is
+beyond at least one plane and 1 otherwise. Because the minimum involves no
+rounding, this is exactly the rule that a patch is culled only when all nine
+points lie beyond one plane. A NaN distance makes its plane's minimum NaN, so
+that plane never culls. The survival bit depends on nothing else.
 
 Reciprocal
 ~~~~~~~~~~
 
-r = 1/w is computed from the flushed w with these fixed outcomes:
+r = 1/w is computed from the flushed w. For w = 2^(E-127) x 1.f with f > 0
+and E <= 252, the 23-bit fraction is split into the interval index
+i = f[22:15] and the offset T = f[14:0]. On interval i the function
+1/(1 + i/256 + t), with t = T x 2^-23 in [0, 2^-8), is approximated by
 
-.. list-table::
-   :header-rows: 1
-
-   * - w
-     - r
-   * - NaN, -0, +0, negative, -infinity
-     - NaN
-   * - +infinity
-     - +0
-   * - 2^(E-127) with fraction 0, E <= 253
-     - 2^(127-E) exactly
-   * - 2^(E-127) x 1.f, f > 0, E <= 252
-     - polynomial result below
-   * - any other positive finite w
-     - +0 (the result is below the normal range)
-
-A point with w at or below zero lies behind the eye, and the NaN reciprocal
-places it at the viewport offset (see Projection), which keeps its edge
-lengths finite.
-
-For f > 0 the 23-bit fraction is split into the interval index i = f[22:15]
-and the offset T = f[14:0]. On interval i the function 1/(1 + i/256 + t), with
-t = T x 2^-23 in [0, 2^-8), is approximated by
+.. code-block:: text
 
    y = c0 - t (c1 - t c2)
 
@@ -414,7 +356,7 @@ with c0 = C0 x 2^-30, c1 = C1 x 2^-22 and c2 = C2 x 2^-14. The coefficient
 entry of interval i holds C0[29:0] in bits 29:0, C1[22:0] in bits 52:30 and
 C2[14:0] in bits 67:53. Coefficient SRAM ``u_coef0`` holds bits 33:0 and
 ``u_coef1`` bits 67:34. The evaluation uses truncated products, and every
-operation is on unsigned integers of the stated width:
+operation is on unsigned integers of the stated width.
 
 .. list-table::
    :header-rows: 1
@@ -443,21 +385,43 @@ m = Y24[22:0]. The table makes Y24 lie in [2^23, 2^24) for every f > 0, so its
 top bit is implied. With any other table the block still computes exactly the
 steps above.
 
+The table gives the outcome for every w.
+
+.. list-table::
+   :header-rows: 1
+
+   * - w
+     - r
+   * - 2^(E-127) x 1.f, f > 0, E <= 252
+     - polynomial result above
+   * - 2^(E-127) with fraction 0, E <= 253
+     - 2^(127-E) exactly
+   * - any other positive finite w
+     - +0 (the result is below the normal range)
+   * - +infinity
+     - +0
+   * - NaN, -0, +0, negative, -infinity
+     - NaN
+
+A point with w at or below zero lies behind the eye. The NaN reciprocal
+places it at the viewport offset (see Projection), which keeps its edge
+lengths finite.
+
 Error analysis
 ^^^^^^^^^^^^^^
 
 Let y be the exact 1/(1.f) in (0.5, 1). The reciprocal is faithful to 24 bits
-when Y24 is one of the two 24-bit values that bracket y x 2^24, which holds
-when the error of Y before its final rounding is below half an ulp, 2^-25. The
-error budget, in units of 2^-32, is:
+when Y24 is one of the two 24-bit values that bracket y x 2^24. This holds
+when the error of Y before its final rounding is below half an ulp, which is
+2^-25.
 
-.. list-table::
+.. list-table:: Error budget
    :header-rows: 1
 
    * - source
      - bound
      - in 2^-32
-   * - degree-2 approximation on an interval of 2^-8, |(1/x)'''| <= 6
+   * - degree-2 approximation on an interval of 2^-8, ``|(1/x)'''| <= 6``
      - 6 x 2^-24 / 192 = 2^-29
      - 8
    * - C0 rounded to 2^-30
@@ -484,37 +448,39 @@ error budget, in units of 2^-32, is:
 
 The widths follow from this budget. Each coefficient is kept to the bit whose
 rounding error, scaled by the power of t that multiplies it, falls near
-2^-31, a quarter of the approximation error. The three widths come to 30 + 23
-+ 15 = 68 bits, the two 34-bit coefficient words, so the whole entry is read
-in one cycle. The remaining margin of eight times covers the coefficient
-generator, which fits each interval at three Chebyshev nodes rather than by a
-true minimax fit, and then shifts C0 to centre the worst errors of the
-interval. The method follows the section on error analysis (3.1) of the
-reference on faithfully rounded floating-point division by polynomial
-approximation, with degree 2 and 256 intervals. The model's exhaustive run
-over all 2^23 fractions confirms that every result is faithful (run record:
-reciprocal check).
+2^-31, a quarter of the approximation error. The three widths come to
+30 + 23 + 15 = 68 bits, the two 34-bit coefficient words, so the whole entry
+is read in one cycle. The remaining margin of eight times covers the
+coefficient generator, which fits each interval at three Chebyshev nodes
+rather than by a true minimax fit, and then shifts C0 to centre the worst
+errors of the interval. The method follows the section on error analysis
+(3.1) of the reference on faithfully rounded floating-point division by
+polynomial approximation, with degree 2 and 256 intervals. The model's
+exhaustive run over all 2^23 fractions confirms that every result is faithful
+(see the run record Reciprocal check).
 
 Projection
 ~~~~~~~~~~
 
-For each coordinate (x with sx and ox, y with sy and oy):
+For each coordinate (x with sx and ox, y with sy and oy) the block computes
+these steps:
 
 #. a = x x r and b = a x sx, each an FP32 multiplication.
 #. c = b x 256 rounded to the nearest integer, ties to even, then clamped to
-   [-(2^25 - 1), 2^25 - 1]. A NaN b gives c = 0. An infinite b gives the
+   [-(2^25 - 1), 2^25 - 1]. A NaN b gives c = 0, and an infinite b gives the
    clamp value of its sign.
 #. p = c + ox, clamped to [-2^23, 2^23 - 1].
 
-p is the 16.8 coordinate: 24-bit two's complement with 8 fraction bits. ox and
-oy are 16.8 values. The offset is added to the wide value before the single
-saturation, so a coordinate beyond the range saturates to the correct side.
-Any |b| of 2^17 or more saturates p whatever the offset.
+p is the 16.8 coordinate, a 24-bit two's complement value with 8 fraction
+bits, and ox and oy are 16.8 values. The offset is added to the wide value
+before the single saturation, so a coordinate beyond the range saturates to
+the correct side. Any b whose magnitude is 2^17 or more saturates p whatever
+the offset.
 
 Half-edge lengths and factors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each factor uses three points of the patch: two corners and a middle point.
+Each factor uses two corners and a middle point of the patch.
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +528,7 @@ Each factor uses three points of the patch: two corners and a middle point.
      - ``hdr_inside[63:32]``
      - 59:50
 
-For each factor:
+Each factor is computed in these steps:
 
 #. The corners are put in canonical order by the key (py, px), compared as
    signed integers, py first. If key(c) < key(a), a and c are exchanged, so
@@ -571,9 +537,9 @@ For each factor:
    is exact, so the result never depends on the order, and the RTL builds no
    exchange. The model applies the order, and the bench's shared-edge run
    checks both orientations of each shared edge.
-#. The two half-edge lengths are h1 = L(a, m) and h2 = L(m, c), where for two
-   points L = mx + (mn >> 2) + (mn >> 3), with dx = |px1 - px2|,
-   dy = |py1 - py2|, mx the larger and mn the smaller of the two. This is an
+#. The two half-edge lengths are h1 = L(a, m) and h2 = L(m, c). For two
+   points, L = mx + (mn >> 2) + (mn >> 3), where mx is the larger and mn the
+   smaller of dx = ``|px1 - px2|`` and dy = ``|py1 - py2|``. This is an
    alpha-max-plus-beta-min estimate with alpha = 1 and beta = 3/8, within
    -3% and +7% of the true length. L fits in 25 bits.
 #. s = h1 + h2, 26 bits, in units of 2^-8 pixel.
@@ -582,19 +548,19 @@ For each factor:
 #. The computed code is gc = ceil(q / 2^17), limited to [1, 1023]. The lower
    limit keeps an edge of zero projected length, at a pole or where points
    saturate together, from producing the tessellator's cull code.
-#. The hull factor h (FP32, flushed) gives the final code:
+#. The hull factor h (FP32, flushed) gives the final code.
 
    .. list-table::
       :header-rows: 1
 
       * - h
         - code
-      * - NaN
-        - gc
-      * - sign bit set, or zero (including -0 and -infinity)
-        - 0
       * - positive
         - min(gc, hc), hc = min(1023, ceil(h x 8))
+      * - sign bit set, or zero (including -0 and -infinity)
+        - 0
+      * - NaN
+        - gc
 
 The code is the factor in unsigned 7.3 fixed point, so 1023 stands for
 127.875. Taking codes after rounding up gives the same result as rounding up
@@ -646,8 +612,55 @@ Memories
 All are single-port macros of the ASAP7 platform with a typical-only Liberty
 view, so every timing figure that involves them is an estimate. The platform
 ships no behavioural model of fakeram7_64x256, and the project keeps its own.
-The SRAMs' clocks are not gated, and each draws about 2.8 mW at 1.0 GHz, above
-the 2 mW per SRAM that the specification sets for the drop analysis.
+The SRAMs' clocks are not gated, and each SRAM draws about 2.8 mW at 1.0 GHz
+according to its Liberty.
+
+Modes
+-----
+
+The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+10 ns and ``scan_en`` is held at 1 by case analysis.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop except the reset synchronizers' is a scan flop. After the
+floorplan, the flow swaps each flop that synthesis maps for the SDFH of the
+same drive strength and threshold voltage, and connects its SE pin to
+``scan_en``. The eight flops of the reset synchronizers ``u_rst_clk``,
+``u_rst_ring``, ``u_rst_fifo_clk`` and ``u_rst_fifo_ring`` stay plain. The
+clock gates take ``scan_en`` on their test enable, so every chain shifts. The
+RTL ties ``scan_out`` low and leaves ``scan_in`` unread, and after global
+placement the flow stitches the chains by location.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``ring_clk``
+     - every ring_clk scan flop
+   * - 1 to 31
+     - ``scan_in[n]``, ``scan_out[n]``
+     - ``clk``
+     - the clk scan flops, shared so that lengths differ by at most one
+
+Chains never mix clock domains, so no lockup latch is needed. No chain ends on
+a synchronizer's first stage or on any other flop that captures data from the
+other domain, and no chain holds more than 600 flops.
+
+To shift, hold ``scan_en`` at 1 and clock both domains. A bit applied at
+``scan_in[n]`` reaches ``scan_out[n]`` after as many rising edges as the chain
+has flops. SDFH has only an inverting output, so each stage inverts the bit,
+and it arrives inverted when the chain length is odd. Each chain runs through
+a vertical stripe of the placed flops in an even number of lanes, so that
+both of its ends lie near the scan pins on the south edge. The order changes
+with each placement, and the flow writes it to ``scan_chains.txt`` in its
+results folder.
 
 Floorplan
 ---------
@@ -688,15 +701,15 @@ limit is 3% per rail.
 
 The static drop analysis feeds each rail over every M9 pin shape, an ideal
 feed, because the bump positions above the block are not known yet. It takes
-each SRAM's power from its Liberty, about 2.8 mW at 1.0 GHz, which is above
-the 2 mW per SRAM that the specification names, so the SRAMs' share of the
-drop is, if anything, overstated.
+each SRAM's power from its Liberty (see Memories). That figure is above the
+2 mW per SRAM named for the drop analysis, so the SRAMs' share of the drop is,
+if anything, overstated.
 
 ``clk`` has one tree from its south-edge pin. The SRAM clock pins are taken
 off the tree builder's sinks and connected to the register tree afterwards.
 Registers at ports on all four edges arrive within 30 ps of their mean.
 
-Flops and clock buffers start in LVT. SLVT may replace at most 32% of the
+Flops and clock buffers start in LVT, and SLVT may replace at most 32% of the
 cells. No data net drives more than 24 loads. The clock and ``scan_en`` are
 the only exceptions.
 
@@ -704,16 +717,17 @@ Timing closure
 --------------
 
 Timing is repaired at both corners after the clock tree and again at global
-route, with a 25% margin on slew and capacitance and 10 ps on hold, because
-extraction read up to 22% more slew than the placement estimate and routing
-took about 9 ps of hold at FF (Route 2 kept 0.7 ps of its 10 ps).
+route, with a 25% margin on slew and capacitance and 10 ps on hold. The
+margins are this wide because extraction read up to 22% more slew than the
+placement estimate, and routing took about 9 ps of hold at FF (Route 2 kept
+0.7 ps of its 10 ps).
 
-The routed database then goes through an ECO stage before fill and GDS. It
-extracts the routed database as sign-off does and times the ``func`` and
-``shift`` modes at SS and FF, one session each. It repairs on the extracted
-parasitics with the following margins.
+The routed database then goes through an ECO stage before fill and GDS. The
+ECO extracts the routed database as sign-off does, times the ``func`` and
+``shift`` modes at SS and FF in one session each, and repairs on the
+extracted parasitics with these margins.
 
-.. list-table::
+.. list-table:: ECO margins
    :header-rows: 1
 
    * - repair
@@ -735,6 +749,5 @@ The ECO legalizes only new and changed cells, reroutes the nets whose pins
 changed, and then checks the whole routed database with the router's own
 rules. The router counts its markers as it routes, and a patch that it adds
 at the end of a pass can break spacing to a neighbour that the pass did not
-hold, so the nets of every marker that the fresh check finds are routed again,
-up to three times.
-
+hold. The nets of every marker that the fresh check finds are therefore
+routed again, up to three times.

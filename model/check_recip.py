@@ -69,9 +69,12 @@ def check_scalar_model(table, c0, c1, c2):
 def check_table(table, label):
     start = time.time()
     print(f"recip check: {label}")
+
+    # Check the exact path and the model's own steps
     failures = check_exact_path(table) + check_scalar_model(table, *table_arrays(table))
     c0, c1, c2 = table_arrays(table)
 
+    # Check every fraction, a chunk of intervals at a time
     total = 0
     not_faithful = 0
     not_nearest = 0
@@ -134,6 +137,7 @@ def check_table(table, label):
     print(f"faithful but not nearest: {not_nearest} of {total} ({100 * not_nearest / total:.3f}%)")
     print(f"time: {time.time() - start:.1f} s")
 
+    # Give the verdict
     failures += first_failures
     if total != (1 << 23) - 1:
         failures.append(f"checked {total} fractions, expected {(1 << 23) - 1}")
@@ -153,6 +157,7 @@ def main():
                         help=f"raise C0 of interval {SELF_TEST_INTERVAL} by 2^12 in memory, which must fail")
     arguments = parser.parse_args()
 
+    # Read the table
     try:
         table = coef_table.read_table(arguments.table)
     except (OSError, ValueError) as error:
@@ -168,7 +173,7 @@ def main():
 
     status = check_table(table, label)
 
-    # A self-test that passes has lost its check
+    # Fail a self-test that passes, because it has lost its check
     if arguments.self_test and status == 0:
         print("RECIP SELF-TEST FAIL: the planted error was not found")
         return 2

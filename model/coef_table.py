@@ -85,6 +85,7 @@ def build_table(progress=True):
     table = []
     worst = 0.0
     for index in range(INTERVALS):
+        # Fit the interval and centre its errors
         c0, c1, c2 = chebyshev_fit(index)
         c0, low, high = centre_c0(index, c0, c1, c2)
 
@@ -134,9 +135,12 @@ def main():
     parser.add_argument("--output", default=DEFAULT_OUTPUT, help="hex file to write")
     arguments = parser.parse_args()
 
+    # Build and write the table
     start = time.time()
     table = build_table()
     write_table(table, arguments.output)
+
+    # Show the first and last entries
     first = pcu_model.coefficient_fields(table[0])
     last = pcu_model.coefficient_fields(table[-1])
     print(f"interval 0:   C0={first[0]:#010x} C1={first[1]:#08x} C2={first[2]:#06x}")

@@ -296,8 +296,11 @@ def main(arguments):
         print("planted error: add result LSB inverted")
         operations["add"] = lambda a, b: add(a, b) ^ 1
 
+    # Run the directed and random cases
     failures = run_directed(operations)
     failures += run_random(operations, 200000)
+
+    # Give the verdict
     if failures:
         print(f"FP32 SELF-TEST FAIL ({failures} failures)")
         return 1

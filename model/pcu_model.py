@@ -329,7 +329,7 @@ def hand_cases(table):
     big_hull = fp32.from_float(64.0)
     cases = []
 
-    # Reciprocal fixed outcomes
+    # Check the fixed reciprocal outcomes
     cases += [
         ("r(1.0)", reciprocal(ONE, table), 0x3F800000),
         ("r(2.0)", reciprocal(TWO, table), 0x3F000000),
@@ -346,13 +346,13 @@ def hand_cases(table):
         ("r(NaN)", reciprocal(0x7F800001, table), nan),
     ]
 
-    # Reciprocal of 3.0 and 1.5 x 2^125, faithful to 24 bits
+    # Check r(3.0) and r(1.5 x 2^125) for a faithful result
     third = reciprocal(THREE, table)
     cases.append((f"r(3.0) = {third:#010x} is faithful", third in (0x3EAAAAAA, 0x3EAAAAAB), True))
     smallest = reciprocal(0x7E400000, table)
     cases.append((f"r(1.5 x 2^125) = {smallest:#010x} is faithful", smallest in (0x00AAAAAA, 0x00AAAAAB), True))
 
-    # Projection saturation with ox = 960.0
+    # Saturate projections with ox = 960.0
     ox = 960 * 256
     b = fp32.from_float(32767.996)
     cases += [
@@ -376,7 +376,7 @@ def hand_cases(table):
          project_coordinate(fp32.from_float(100.0), reciprocal(TWO, table), fp32.from_float(4.0), 0), 200 * 256),
     ]
 
-    # Factor codes, one segment per eight pixels
+    # Check factor codes at one segment per eight pixels
     straight = [(0, 0), (25600, 0), (51200, 0)]
     diagonal = [(0, 0), (12800, 12800), (25600, 25600)]
     cases += [
@@ -399,7 +399,7 @@ def hand_cases(table):
         ("code of zero-length edge, hull 64.0", final_code(1, big_hull), 1),
     ]
 
-    # Whole patches
+    # Run whole patches
     visible = grid_patch(-100.0, -100.0, 100.0, 100.0)
     survive, record = patch_record(visible, header_with(big_hull), DEFAULT_CONFIG, table)
     cases += [
@@ -414,7 +414,7 @@ def hand_cases(table):
     survive, record = patch_record(visible, header_with(0xBF800000), DEFAULT_CONFIG, table)
     cases.append(("hull -1 record keeps survival", record, 1 << 60))
 
-    # Survival against the bound
+    # Test survival against the bound
     right = grid_patch(2.0, -0.5, 0.25, 0.25)
     cases += [
         ("patch right of the view is culled", patch_record(right, header_with(nan, 0), DEFAULT_CONFIG, table)[0], 0),
@@ -428,7 +428,9 @@ def hand_cases(table):
     cases.append(("one point inside keeps the patch", patch_record(straddle, header_with(nan), DEFAULT_CONFIG, table)[0], 1))
     with_nan = right[:8] + [(nan, 0, 0x3F000000, ONE)]
     cases.append(("NaN distance never culls", patch_record(with_nan, header_with(nan), DEFAULT_CONFIG, table)[0], 1))
-    # Near plane at z = 0, where the order of the minimum decides the sign of zero
+
+    # Put every point on the near plane at z = 0
+    # There the operand order of the minimum decides the sign of zero.
     on_near = [(0, 0, 0x00000000, ONE)] * 9
     cases += [
         ("z = +0 is not beyond near", patch_record(on_near, header_with(nan), DEFAULT_CONFIG, table)[0], 1),
@@ -462,6 +464,7 @@ def main(arguments):
             smaller = min(abs(first[0] - second[0]), abs(first[1] - second[1]))
             return correct_length(first, second) - (smaller >> 3)
 
+    # Read the table
     path = coef_table.DEFAULT_OUTPUT
     print(f"loading {os.path.relpath(path)}")
     try:
@@ -470,6 +473,7 @@ def main(arguments):
         print(f"MODEL HAND CASES FAIL: cannot read the table: {error}")
         return 1
 
+    # Run the hand cases
     failures = 0
     cases = hand_cases(table)
     for name, got, expected in cases:

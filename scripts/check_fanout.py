@@ -124,7 +124,7 @@ def main():
         fail("no data net found")
     fanouts.sort(reverse=True)
 
-    # Report the largest nets and those over the limit
+    # Report the largest and the failing nets
     over = [(count, name) for count, name in fanouts if count > FANOUT_LIMIT]
     print(f"{NAME}: {len(fanouts)} data nets, largest fanout {fanouts[0][0]} ({fanouts[0][1]})")
     print(f"{NAME}: {sum(1 for count, _ in fanouts if count > 16)} data nets above 16 loads")

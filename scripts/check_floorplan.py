@@ -247,9 +247,12 @@ def check_macros(block, halo_setting):
     for inst in macros:
         name = plain(inst.getName())
         box = inst.getBBox()
+
+        # Check the orientation
         if inst.getOrient() not in MACRO_ORIENTS:
             bad_orient.append(f"{name} {inst.getOrient()}")
 
+        # Check the M4 signal pins against the track grid
         pin_rows = [rect.yCenter() for iterm in inst.getITerms()
                     if iterm.getSigType() not in ("POWER", "GROUND")
                     for layer, rect in iterm.getGeometries() if layer.getName() == "M4"]
@@ -259,10 +262,12 @@ def check_macros(block, halo_setting):
         if missed:
             off_grid.append(f"{name}: {len(missed)} of {len(pin_rows)} M4 pins off track")
 
+        # Check the core boundary
         if (box.xMin() < core.xMin() or box.yMin() < core.yMin()
                 or box.xMax() > core.xMax() or box.yMax() > core.yMax()):
             outside.append(name)
 
+        # Take the halo from the macro or from the flow setting
         halo = inst.getHalo()
         if halo is not None:
             left, bottom, right, top = halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()
@@ -278,6 +283,7 @@ def check_macros(block, halo_setting):
         if inside:
             crowded.append(f"{name}: {len(inside)} rows, the first at y {inside[0].yMin() / micron:.3f} um")
 
+    # Report each macro rule
     count = len(macros)
     report("macro orientation R0 or MY", f"{count - len(bad_orient)} of {count}", not bad_orient, bad_orient)
     report("macro M4 pins on the track grid in y", f"{count - len(off_grid)} of {count}", not off_grid, off_grid)
@@ -332,6 +338,7 @@ def check_scan_flops(block):
            bool(synchronizers) and not scanned_syncs,
            scanned_syncs or ([] if synchronizers else ["no reset synchronizer flop found"]))
 
+    # Trace each scan enable back to its port
     loose = [plain(inst.getName()) for inst in others
              if SCAN_FLOP.match(inst.getMaster().getName())
              and source_port(inst.findITerm("SE").getNet()) != "scan_en"]
@@ -349,6 +356,8 @@ def check_chains(block):
         if scan_in is None or scan_out is None:
             raise RuntimeError(f"ports of chain {index} are missing")
         expected = CHAIN_DOMAINS.get(index, CHAIN_DEFAULT_DOMAIN)
+
+        # Walk the chain from scan_in to scan_out
         problems = []
         domains = set()
         length = 0
@@ -373,6 +382,8 @@ def check_chains(block):
             length += 1
             domains.add(source_port(flop.findITerm("CLK").getNet()) or "unknown")
             net = flop.findITerm("QN").getNet()
+
+        # Judge its domain and length
         if domains != {expected}:
             problems.append(f"domains {sorted(domains)}, expected {expected}")
         if length > CHAIN_LIMIT:
@@ -380,6 +391,7 @@ def check_chains(block):
         figure = f"{length} flops, {'/'.join(sorted(domains)) or 'empty'}"
         report(f"chain {index} (at most {CHAIN_LIMIT}, {expected} only)", figure, not problems, problems)
 
+    # Find scan flops on no chain
     missing = [plain(inst.getName()) for key, inst in scan_flops.items() if key not in stitched]
     report("scan flops on a chain", f"{len(stitched)} of {len(scan_flops)}", not missing, missing)
 
@@ -391,6 +403,7 @@ def main():
     parser.add_argument("--config", default=os.path.join(PROJECT, "flow/config.mk"))
     args = parser.parse_args()
 
+    # Read both databases and the flow settings
     print(f"check_floorplan: reading flow settings from {args.config}")
     print(f"check_floorplan: reading {args.floorplan} and {args.placed}")
     blocks = {}
@@ -407,6 +420,8 @@ def main():
     except Exception as error:
         report("read the flow settings", str(error)[:60], False)
 
+
+    # Run each check on its database
     halo = [float(value) for value in settings["MACRO_PLACE_HALO"].split()] if settings else None
     checks = [
         ("utilization", "floorplan", check_utilization, ()),
@@ -429,6 +444,7 @@ def main():
         except Exception as error:
             report(f"{name} check", f"can't read: {error}"[:60], False)
 
+    # Give the verdict
     if failures:
         print(f"check_floorplan: FAIL, {failures} of {items} items failed")
         sys.exit(1)

@@ -1,9 +1,6 @@
 # Power grid via pads
 
-# Hold every pad that the grid's via stacks leave on M4 to M7 to the largest
-# width across its layer's direction: 480 nm on M4 and M5, 640 nm on M6 and
-# M7 (M4.W.2 to M7.W.2). The kit's deck checks a sample of windows only, and
-# a pad that breaks these rules repeats at every strap crossing of its kind.
+# Open the database
 set database [expr {[info exists ::env(GRID_DB)] ? $::env(GRID_DB) : ""}]
 if {$database eq "" || ![file readable $database]} {
   puts "check_grid_pads: no database '$database'"
@@ -13,10 +10,14 @@ read_db $database
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Largest extent across the layer, in nm, and the direction it is measured in
+# Set the pad limits (M4.W.2 to M7.W.2)
+# Every pad that the grid's via stacks leave on M4 to M7 is held to the
+# largest width across its layer's direction, in nm, measured along the axis
+# given. The kit's deck checks only a sample of windows, and a pad that breaks
+# these rules repeats at every strap crossing of its kind.
 set limits {M4 {480 y} M5 {480 x} M6 {640 y} M7 {640 x}}
 
-# Gather the via boxes of both supply nets
+# Measure the via pads of both supply nets
 set counts {}
 set failures {}
 foreach net_name {VDD VSS} {
@@ -54,10 +55,12 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Report
+# Report the pads by layer
 dict for {layer count} $counts {
   puts "check_grid_pads: $count via pads on $layer"
 }
+
+# Give the verdict
 if {![dict size $counts]} {
   puts "check_grid_pads: FAIL, the grid has no via pads on M4 to M7"
   exit 1

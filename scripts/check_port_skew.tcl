@@ -31,7 +31,8 @@ proc measure {} {
     fail "FLOW_HOME is not set"
   }
 
-  # Read the cell and SRAM views of the corner. The SRAMs have a typical view only.
+  # Read the cell and SRAM views of the corner
+  # The SRAMs have a typical view only, and it is read at both corners.
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set libraries {}
   foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -67,8 +68,9 @@ proc measure {} {
   }
   set block [ord::get_db_block]
 
-  # Refuse ideal clocks. The tree is taken as built when each clock port
-  # drives buffers or inverters alone.
+  # Refuse ideal clocks
+  # A tree counts as built when its clock port drives buffers or inverters
+  # alone.
   foreach port {clk ring_clk} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -106,7 +108,7 @@ proc measure {} {
   }
   set_propagated_clock [all_clocks]
 
-  # Take each register's latency midway between its early and late rising arrival
+  # Average each register's early and late rising arrival
   set latency {}
   set clock_of {}
   foreach pin [all_registers -clock_pins] {
@@ -128,9 +130,9 @@ proc measure {} {
   }
   puts "$check: [dict size $latency] registers with a clock"
 
-  # Find the registers on port paths, edge by edge. Scan ports carry data
-  # only in the shift mode at 10 ns, so they are left out with the clock and
-  # reset ports.
+  # Find the port registers edge by edge
+  # Scan ports carry data only in the shift mode at 10 ns, so they are left
+  # out with the clock and reset ports.
   puts "$check: clock, reset and scan ports left out"
   set edges {
     west {pt_* hdr_*}
@@ -206,6 +208,8 @@ proc measure {} {
       if {$group ne "port"} {
         continue
       }
+
+      # Hold the port registers to the skew limit
       set farthest [lindex $members 0]
       foreach cell $members {
         if {abs([dict get $latency $cell] - $mean) > abs([dict get $latency $farthest] - $mean)} {
@@ -220,10 +224,12 @@ proc measure {} {
     }
   }
 
+  # Name the farthest register of each clock
   foreach clock [lsort [array names port_farthest]] {
     puts "$check: $clock port register farthest from the mean: $port_farthest($clock)"
   }
 
+  # Give the verdict
   if {$failures} {
     puts "CHECK FAIL $check"
     exit 1

@@ -93,6 +93,7 @@ def main():
         if flavour == "SLVT":
             slvt_masters[name] += 1
 
+    # Refuse unknown flavours and empty counts
     if unknown:
         fail(f"{len(unknown)} cells of no known flavour, such as {unknown[0]}")
     total = sum(counts.values())
@@ -110,6 +111,7 @@ def main():
     for name, count in slvt_masters.most_common(5):
         print(f"{NAME}:   SLVT {name} {count}")
 
+    # Judge the SLVT share
     share = 100.0 * counts["SLVT"] / total
     passed = share <= SLVT_LIMIT_PERCENT and not unplaced
     print(f"{NAME}: SLVT share {share:.2f} %, at most {SLVT_LIMIT_PERCENT:g} %")

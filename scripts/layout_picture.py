@@ -1,6 +1,5 @@
 # Placement picture by unit
-#
-# Run as: openroad -python -exit -no_init scripts/layout_picture.py DB PNG [WIDTH]
+
 import struct
 import sys
 import zlib
@@ -37,6 +36,8 @@ def write_png(path, pixels):
         out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
+# Take the database, the picture and its width in pixels
+# Run this under "openroad -python -exit -no_init", whose Python has odb.
 database_file, png_file = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 600
 
@@ -89,6 +90,8 @@ for inst in macros:
 
 # Outline the die
 pixels[0, :] = pixels[-1, :] = pixels[:, 0] = pixels[:, -1] = (0, 0, 0)
+
+# Write the picture and the cell counts
 write_png(png_file, pixels)
 for unit, count in sorted(counts.items()):
     print(f"  {unit:16s} {count:7d} cells")

@@ -26,13 +26,14 @@ def fail(message):
 
 
 def build(netlist, work):
+    # Find the netlist and the cell models
     if not os.path.isfile(netlist):
         raise RuntimeError(f"{netlist} does not exist")
     models = gate_models.model_files()
     os.makedirs(work, exist_ok=True)
 
-    # Build the bench around the netlist. The bench itself holds scan_en and
-    # scan_in at 0 from time zero.
+    # Build the bench around the netlist
+    # The bench itself holds scan_en and scan_in at 0 from time zero.
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP",
                "--x-initial", "unique", "--x-assign", "unique",
@@ -48,6 +49,7 @@ def build(netlist, work):
 
 
 def run(binary, test, work, seed):
+    # Run the test into its log
     print(f"{NAME}: running test={test}")
     log = os.path.join(work, f"{test}.log")
     command = [binary, f"+test={test}", f"+verilator+seed+{seed}", "+verilator+rand+reset+2"]
@@ -58,6 +60,7 @@ def run(binary, test, work, seed):
     with open(log) as stream:
         lines = [line.rstrip() for line in stream if line.strip() and not line.startswith("- ")]
 
+    # Collect the figures and the verdict
     figures = {}
     for line in lines:
         match = re.match(r"FIGURE (\w+) (-?\d+)$", line)
@@ -76,6 +79,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
+    # Build the bench
     binary = build(os.path.abspath(args.netlist), os.path.abspath(args.work))
 
     # Run both tests and keep the largest figures
@@ -99,6 +103,7 @@ def main():
             if worst[figure] > limit:
                 failures.append(f"{figure} {worst[figure]} is over {limit}")
 
+    # Give the verdict
     for line in failures:
         print(f"{NAME}: {line}")
     print(f"CHECK {'FAIL' if failures else 'PASS'} {NAME}")

@@ -137,6 +137,7 @@ def main():
                   f"{min(centres):8.3f} {max(centres):8.3f} {'' if pitch is None else f'{pitch:7.3f}'} "
                   f"{min(box.yMin() for box in boxes) / micron:8.3f} {max(box.yMax() for box in boxes) / micron:8.3f}")
 
+    # Print the totals
     print(f"pin_map: {sum(len(group['bits']) for group in groups.values())} signal pins in {len(groups)} ports, "
           f"{sum(len(shapes) for shapes in supplies.values())} supply shapes")
 

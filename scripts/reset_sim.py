@@ -71,6 +71,7 @@ module reset_sim_tb;
   int ring_samples = 0;
   int unknowns = 0;
 
+  // Run both clocks, ring_clk offset so that its edges never meet clk's
   always #0.5 clk = ~clk;
 
   initial begin
@@ -200,6 +201,7 @@ def main():
         design = [args.netlist]
         print(f"{NAME}: compiling {args.netlist}")
 
+    # Compile in Icarus
     # Icarus notes that it makes some always_comb blocks sensitive to whole
     # vectors. That only costs time, so the notes are counted and left out.
     binary = os.path.join(work, "reset_sim.vvp")
@@ -225,6 +227,7 @@ def main():
         if line.startswith("PROGRESS"):
             print(f"{NAME}: {line.split(' ', 1)[1]}")
 
+    # Check that the run finished
     done = [line for line in lines if line.startswith("RESET DONE")]
     if result.returncode != 0 or not done:
         fail(f"the simulation did not finish, see {log}")
@@ -244,6 +247,8 @@ def main():
             print(f"{NAME}: {name:<15} unknown in {count[name]} samples, first {value} at {time} ps")
         else:
             print(f"{NAME}: {name:<15} known in every sample")
+
+    # Give the verdict
     print(f"{NAME}: {done[0].split(' ', 2)[2]}")
     if timed_out:
         print(f"{NAME}: a handshake never completed, so the run stopped early")

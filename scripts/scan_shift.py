@@ -72,6 +72,7 @@ module scan_shift_tb;
   logic [31:0] checked [0:CYCLES-1];
   int errors = 0;
 
+  // Run both clocks in phase at the shift period
   always #({half}) clk = ~clk;
   always #({half}) ring_clk = ~ring_clk;
 
@@ -160,6 +161,7 @@ def main():
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
 
+    # Read the chain order
     print(f"{NAME}: reading the chain order from {args.chains}")
     chains, domains = read_chains(args.chains)
     lengths = {chain: len(members) for chain, members in chains.items()}
@@ -183,6 +185,7 @@ def main():
     if result.returncode != 0:
         fail(f"iverilog failed: {result.stderr.strip()[-400:]}")
 
+    # Shift the pattern, with a watchdog on the simulator
     print(f"{NAME}: shifting {len(PATTERN)} bits through every chain at once, {cycles} cycles of {SHIFT_PERIOD_NS} ns")
     log = os.path.join(work, "scan_shift.log")
     with open(log, "w") as stream:
@@ -199,6 +202,7 @@ def main():
         process.wait()
         watchdog.cancel()
 
+    # Check that the run finished
     done = [line for line in lines if line.startswith("SHIFT DONE")]
     if process.returncode != 0 or not done:
         fail(f"the simulation did not finish, see {log}")
@@ -215,6 +219,8 @@ def main():
         status = "PASS" if not bad else f"FAIL, first wrong bit at cycle {bad[0]}"
         print(f"{NAME}: chain {chain:2d} {domains[chain]:<8} {length:4d} flops, "
               f"{len(PATTERN) - len(bad)} of {len(PATTERN)} bits right: {status}")
+
+    # Give the verdict
     print(f"{NAME}: {done[0]}")
     passed = not wrong and done[0] == "SHIFT DONE 0 errors"
     print(f"CHECK {'PASS' if passed else 'FAIL'} {NAME}")

@@ -234,6 +234,7 @@ class Run:
                 if codes[0] != codes[1]:
                     raise SystemExit(f"{self.name}: patches {first} and {second} differ on their shared edge")
 
+        # Format the points and headers
         point_lines = []
         header_lines = []
         for patch in self.patches:
@@ -245,6 +246,7 @@ class Run:
                 value |= hull << (32 * n)
             header_lines.append(f"{value:059x}")
 
+        # Fill the configuration words
         words = [0] * CONFIG_WORDS
         words[0] = len(self.patches)
         words[1] = len(self.sets)
@@ -259,6 +261,7 @@ class Run:
         words[65] = self.table_entry
         config_lines = [f"{word:08x}" for word in words]
 
+        # Write the four files
         for suffix, lines in (("points", point_lines), ("headers", header_lines),
                               ("expect", expect_lines), ("config", config_lines)):
             path = CASES / f"{self.name}_{suffix}.hex"
@@ -665,6 +668,8 @@ RUNS = [workload, stalls, reset_clk, reset_ring, special, saturate, shared_edges
 def main():
     print(f"reading {TABLE.relative_to(ROOT)}")
     table = read_table()
+
+    # Build and write every run
     for build in RUNS:
         build(table).write(table)
     print("cases written to tests/cases")

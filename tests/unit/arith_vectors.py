@@ -57,7 +57,7 @@ SPECIALS = [
 # Vector words
 
 class Trace:
-    # Per cycle: stimulus bits, a reset request and the expected result
+    # Stimulus bits, a reset request and the expected result for each cycle
 
     def __init__(self, cycles):
         self.cycles = cycles
@@ -436,6 +436,7 @@ def run_testbench(arguments, unit, path, cycles):
     sources = [os.path.join(arguments.rtl, name) for name in SOURCES[unit] + WRAPPERS[unit]]
     sources += [os.path.join(arguments.models, name) for name in CELL_MODELS[unit]]
     sources.append(os.path.join(ROOT, "tests", "unit", f"{TESTBENCH}.sv"))
+    # Check the sources
     for source in sources:
         if not os.path.isfile(source):
             print(f"  missing source {source}")
@@ -500,9 +501,12 @@ def main():
         print(f"  wrote {trace.results()} expected results to {os.path.relpath(path, ROOT)} in {time.time() - start:.1f} s")
         if arguments.vectors_only:
             continue
+
+        # Run the testbench on them
         if not run_testbench(arguments, unit, path, cycles):
             failed.append(unit)
 
+    # Give the verdict
     if arguments.vectors_only:
         return 0
     if failed:

@@ -87,7 +87,8 @@ def collapsed_points(rng):
 
 
 def mirrored_points(points):
-    # Run every edge the other way, so that the canonical order exchanges the corners
+    # Reverse the point order, so that every edge runs the other way and the
+    # canonical order exchanges its corners
     return list(reversed(points))
 
 
@@ -238,6 +239,7 @@ def run_testbench(arguments, folder, slots):
     sources = [os.path.join(arguments.rtl, name) for name in SOURCES]
     sources += [os.path.join(arguments.models, name) for name in CELL_MODELS]
     sources.append(os.path.join(ROOT, "tests", "unit", f"{TESTBENCH}.sv"))
+    # Check the sources
     for source in sources:
         if not os.path.isfile(source):
             print(f"missing source {source}")
@@ -280,6 +282,8 @@ def main():
     parser.add_argument("--slots", type=int, nargs="*", default=[2, 3, 4, 8])
     parser.add_argument("--vectors-only", action="store_true")
     arguments = parser.parse_args()
+
+    # Check the slot counts
     if not arguments.slots or any(not 2 <= slots <= 8 for slots in arguments.slots):
         print(f"SLOTS must be given as values from 2 to 8, got {arguments.slots}")
         print("UNIT FAIL")
@@ -299,11 +303,14 @@ def main():
     if arguments.vectors_only:
         return 0
 
+    # Run the testbench at each slot count
     if shutil.which("verilator") is None:
         print("verilator not found")
         print("UNIT FAIL")
         return 1
     failed = [slots for slots in arguments.slots if not run_testbench(arguments, folder, slots)]
+
+    # Give the verdict
     if failed:
         print(f"failed with SLOTS = {', '.join(str(slots) for slots in failed)}")
         print("UNIT FAIL")
