@@ -25,9 +25,19 @@ database and checks each one. Note these points when you read them:
   land, so no M8 wire can cross the block either. M9 holds the supply pins.
 * The Liberty models leave out the block's OCV derates and clock
   uncertainty, so your constraints must apply them.
-* The SDC files are the block's own constraints. In the hand-off copies the
-  mean clock arrival that the port budgets count from is written as a number
-  for each corner (see Clocks).
+* The SDC files are the block's own constraints with the port budgets
+  written as numbers, so plain OpenSTA reads them without the sign-off
+  tool's helper. Set ``azolla_pcu_corner`` to ``ss`` or ``ff`` before you
+  read one, because each budget counts from that corner's clock arrival.
+  The arrival written in is the derated arrival at the register that the
+  sign-off tool takes as its reference, late for maximum delays and early
+  for minimum delays, so that your port slacks equal sign-off's (see Port
+  budgets).
+* Time with recovery, removal and clock-gating checks enabled, as sign-off
+  does. In the ``shift`` mode the kit's sequential Liberty passes no clock
+  edge through a clock gate whose enable is held high. ``make views`` writes
+  a copy without that condition on the gates' arc into
+  ``build/views/work``, which you need for shift timing.
 * The DRC and LVS decks were not run on Route 2's GDS, and the router's
   checker left one M3 corner-spacing marker in it (run record Route 2).
 
@@ -230,7 +240,10 @@ Port budgets
 
 Each budget is the part of the clock period that your side of the boundary
 may use. It counts from the clock edge at the mean arrival of the table
-above, which is the mean over every register of that clock. The block's
+above, which is the mean over every register of that clock, the SRAMs left
+out. The hand-off SDC writes in the arrival at the register nearest that
+mean, derated late for maximum delays and early for minimum delays (at SS
+for ``clk`` in Route 2, 355.5 and 309.1 ps around a mean of 332.3 ps). The block's
 port registers lie within 30 ps of that mean. An input budget runs from
 that edge to the data at the block's pin, and an output budget runs from
 the block's pin to your capturing register, setup included. Every minimum
