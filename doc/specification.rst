@@ -745,9 +745,10 @@ extracted parasitics with these margins.
      - hold inside a block reads 4 to 6 ps worse in flat timing at the top
        than in the block alone
 
-The ECO legalizes only new and changed cells, reroutes the nets whose pins
-changed, and then checks the whole routed database with the router's own
-rules. The router counts its markers as it routes, and a patch that it adds
-at the end of a pass can break spacing to a neighbour that the pass did not
-hold. The nets of every marker that the fresh check finds are therefore
-routed again, up to three times.
+Before the repair, the ECO checks the router's database afresh with the
+router's own rules, in 25 tiles, because the router's own count can miss a
+marker at a patch that it added itself. It legalizes only new and changed
+cells, and reroutes the nets whose pins changed together with the signal nets
+of every marker. Clock nets keep their wires, because the repair relies on
+their delays. The bare check also reports markers on the edges of its own
+work areas, and their nets are rerouted too.

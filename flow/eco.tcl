@@ -225,10 +225,9 @@ if {!($added + $changed + $removed)} {
 }
 
 # Reroute the changed nets together with the nets of every marker that the
-# fresh check of the router's database found. The router counts its own
-# markers as it goes, and a patch that it adds at the end of a pass can break
-# corner spacing to a neighbour that the pass did not hold, which only a
-# check of the whole routed database shows.
+# fresh check of the router's database found. The router's own count can miss
+# a marker at a patch that it added itself, which only a check of the routed
+# database shows.
 set destroyed [destroy_wires [lsort -unique [concat $touched $marker_nets]]]
 global_route -end_incremental
 puts "ECO: rerouting $destroyed nets, [llength $touched] for the repair and [llength $marker_nets] for markers"
