@@ -745,10 +745,6 @@ extracted parasitics with these margins.
      - hold inside a block reads 4 to 6 ps worse in flat timing at the top
        than in the block alone
 
-Before the repair, the ECO checks the router's database afresh with the
-router's own rules, in 25 tiles, because the router's own count can miss a
-marker at a patch that it added itself. It legalizes only new and changed
-cells, and reroutes the nets whose pins changed together with the signal nets
-of every marker. Clock nets keep their wires, because the repair relies on
-their delays. The bare check also reports markers on the edges of its own
-work areas, and their nets are rerouted too.
+The ECO legalizes only new and changed cells and reroutes only the nets whose
+pins changed. When the router stops on a pin that has lost its access points
+(DRT-1231), the ECO routes that pin's net anew as well and routes again.

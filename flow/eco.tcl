@@ -92,42 +92,34 @@ proc destroy_wires {names} {
   return $count
 }
 
+# Route, and when the router stops on a pin that has lost its access points
+# to the wires around it (DRT-1231), route that pin's net anew as well. The
+# message names the pin only in the log.
 proc route {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-}
-
-# Check the whole routed database with the router's rules, in tiles of
-# about 40 um, and return the nets of every marker. One check of the whole
-# die took 42 GB; a tile takes about 8 GB and 45 s on four threads. The bare
-# check also reports markers on the edges of its own work areas, so some of
-# the nets are routed again without need, which costs nothing extra because
-# each detailed route passes over the whole die anyway.
-proc check_routes {tag} {
-  set die [[ord::get_db_block] getDieArea]
-  set columns 5
-  set rows 5
-  set width [expr {([$die xMax] - [$die xMin] + $columns - 1) / $columns}]
-  set height [expr {([$die yMax] - [$die yMin] + $rows - 1) / $rows}]
-  set marker_file $::env(REPORTS_DIR)/5_4_eco_check_$tag.rpt
-  set text ""
-  for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      set x [expr {[$die xMin] + $column * $width}]
-      set y [expr {[$die yMin] + $row * $height}]
-      set tile_file $::env(REPORTS_DIR)/5_4_eco_check_tile.rpt
-      drt::check_drc -box [list $x $y [expr {min($x + $width, [$die xMax])}] [expr {min($y + $height, [$die yMax])}]] \
-        -output_file $tile_file
-      append text [read [set channel [open $tile_file]]]
-      close $channel
+  set log $::env(LOG_DIR)/5_4_eco.log
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
+      return
     }
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set text [read [set channel [open $log]]]
+    close $channel
+    set nets {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set inst [[ord::get_db_block] findInst [join [lrange [split $pin /] 0 end-1] /]]
+      if {$inst ne "NULL"} {
+        lappend nets [[[$inst findITerm [lindex [split $pin /] end]] getNet] getName]
+      }
+    }
+    set nets [lsort -unique $nets]
+    if {![llength $nets]} {
+      error "DRT-1231 named no pin in $log"
+    }
+    puts "ECO: the router found pins without access points, rerouting [destroy_wires $nets] nets: $nets"
   }
-  set channel [open $marker_file w]
-  puts -nonewline $channel $text
-  close $channel
-  set markers [regexp -all {violation type:} $text]
-  set nets [lmap net [lsort -unique [regexp -all -inline {net:\S+} $text]] {string range $net 4 end}]
-  puts "ECO: check $tag found $markers markers on [llength $nets] nets, listed in $marker_file"
-  return $nets
+  utl::error FLW 962 "detailed routing stopped on pins without access points three times"
 }
 
 # Extract and time the router's database
@@ -141,18 +133,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 report_stage "ECO, before repair"
 puts [format "ECO: flow constraints, %d slew and %d capacitance violations" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-
-# Check the router's database before any change. Clock nets keep their
-# wires, because the timing repair below relies on their delays.
-set marker_nets {}
-foreach name [check_routes router] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-    puts "ECO: clock net $name has a marker and keeps its wires"
-  } else {
-    lappend marker_nets $name
-  }
-}
 
 # Take out the filler cells and start an incremental global route
 remove_fillers
@@ -224,14 +204,11 @@ if {!($added + $changed + $removed)} {
   puts "ECO: the repair found nothing to change"
 }
 
-# Reroute the changed nets together with the nets of every marker that the
-# fresh check of the router's database found. The router's own count can miss
-# a marker at a patch that it added itself, which only a check of the routed
-# database shows.
-set destroyed [destroy_wires [lsort -unique [concat $touched $marker_nets]]]
+# Reroute the changed nets
+set destroyed [destroy_wires $touched]
 global_route -end_incremental
-puts "ECO: rerouting $destroyed nets, [llength $touched] for the repair and [llength $marker_nets] for markers"
-if {[llength $touched] || [llength $marker_nets]} {
+puts "ECO: rerouting $destroyed nets"
+if {[llength $touched]} {
   route
 }
 
