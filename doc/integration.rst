@@ -10,9 +10,12 @@ abstract, the netlist, Liberty models at SS and FF, SPEF, the SDC of the
 ``func`` and ``shift`` modes and the run records. The Azolla-PCU interface
 specification gives what the ports do, cycle by cycle.
 
-The block is not signed off yet. The figures below come from Route 2, the
-routed database made at commit dcb6f99, and each table names its run and the
-script or report that gives it. A later closure run will replace them.
+The block is not signed off. The figures below come from Closure 1, the run
+made from commit c2fd94c, and each table names its run and the script or
+report that gives it. The route stages of Closure 1 ran at commit aa6f64a.
+Its post-route ECO stage did not finish, so the final database is the
+router's own, with fill, and it misses hold at FF on four scan-input
+endpoints (run record Closure 1).
 
 Views
 -----
@@ -38,8 +41,10 @@ database and checks each one. Note these points when you read them:
   edge through a clock gate whose enable is held high. ``make views`` writes
   a copy without that condition on the gates' arc into
   ``build/views/work``, which you need for shift timing.
-* The DRC and LVS decks were not run on Route 2's GDS, and the router's
-  checker left one M3 corner-spacing marker in it (run record Route 2).
+* Closure 1's sign-off run passed DRC, LVS and the routing check on this
+  GDS and database. It failed hold at FF and TT, the clock-pin slew at TT on
+  four record-port registers and the fanout limit on one clock leaf, as the
+  run record Closure 1 lists.
 
 Pins
 ----
@@ -51,7 +56,7 @@ die's south-west corner (y on the west and east edges, x on the north and
 south edges). The bits of a bus are ordered by placement, not by index, so
 take each pin's position from the LEF.
 
-.. list-table:: Signal pins by edge (Route 2, ``scripts/pin_map.py``)
+.. list-table:: Signal pins by edge (Closure 1, ``scripts/pin_map.py``)
    :header-rows: 1
 
    * - edge
@@ -108,7 +113,7 @@ take each pin's position from the LEF.
      - M5
      - 114.06
 
-.. list-table:: Pin shapes and least pitch (Route 2, ``scripts/pin_map.py``)
+.. list-table:: Pin shapes and least pitch (Closure 1, ``scripts/pin_map.py``)
    :header-rows: 1
 
    * - layer
@@ -145,7 +150,7 @@ that run the height of the core, and the two nets alternate 3.6 um apart.
 You connect to them from above or by continuing the straps in your own grid
 at the same pitch and offset.
 
-.. list-table:: Supply pins (Route 2, ``scripts/pin_map.py``)
+.. list-table:: Supply pins (Closure 1, ``scripts/pin_map.py``)
    :header-rows: 1
 
    * - net
@@ -192,7 +197,7 @@ prints these figures. To balance the block against its neighbours, make a
 clock edge reach the neighbours' port registers when it reaches the block's
 registers, that is, one mean arrival after it reaches the block's clock pin.
 
-.. list-table:: Clock arrival at the registers (Route 2, 6_final.spef, ``scripts/check_port_skew.tcl``)
+.. list-table:: Clock arrival at the registers (Closure 1, 6_final.spef, ``scripts/check_port_skew.tcl``)
    :header-rows: 1
 
    * - clock
@@ -205,31 +210,31 @@ registers, that is, one mean arrival after it reaches the block's clock pin.
    * - ``clk``
      - SS
      - 11,307
-     - 282.4
-     - 332.3
-     - 372.3
-     - 319.6 to 351.7
+     - 289.0
+     - 332.1
+     - 375.9
+     - 311.9 to 353.9
    * - ``clk``
      - FF
      - 11,307
-     - 170.1
-     - 200.2
-     - 221.1
-     - 192.1 to 214.4
+     - 173.7
+     - 200.0
+     - 223.9
+     - 189.0 to 211.4
    * - ``ring_clk``
      - SS
      - 376
-     - 125.3
-     - 127.6
-     - 130.3
-     - 125.3 to 130.3
+     - 119.6
+     - 122.4
+     - 129.2
+     - 119.6 to 129.2
    * - ``ring_clk``
      - FF
      - 376
-     - 73.9
-     - 75.7
-     - 77.9
-     - 73.9 to 77.9
+     - 70.5
+     - 72.8
+     - 77.0
+     - 70.5 to 77.0
 
 The Liberty models also carry a range for each clock pin
 (``min_clock_tree_path`` and ``max_clock_tree_path``). Balance against the
@@ -415,7 +420,7 @@ bit comes out inverted from a chain of odd length. The flow stitches the
 chains by placement and writes their order to ``scan_chains.txt`` in its
 results folder, so the lengths change with each layout run.
 
-.. list-table:: Scan chains (Route 2, ``scan_chains.txt``)
+.. list-table:: Scan chains (Closure 1, ``scan_chains.txt``)
    :header-rows: 1
 
    * - chains
@@ -435,7 +440,7 @@ results folder, so the lengths change with each layout run.
      - clk
      - 365, output inverted
 
-``scripts/scan_shift.py`` shifts a pattern through every chain of Route 2's
+``scripts/scan_shift.py`` shifts a pattern through every chain of Closure 1's
 netlist, and all 32 passed with no error.
 
 Power and IR drop
@@ -446,26 +451,26 @@ of the testbench's workload run on the final netlist without cell delays, so
 glitches are not counted. The run lasts 6,635 ns. For its first 4,240 ns the
 ring loads the coefficient table and no point arrives. Then 260 patches
 stream in at one point per cycle, and the record port serves 663 reads. The
-figure is the average over the whole run, so the power at a sustained one
-point per cycle is higher. It has not been measured.
+figure is the average over the measurement window at full traffic, from
+4,350 to 6,349 ns.
 
-.. list-table:: Power on the workload (Route 2, sign-off power report)
+.. list-table:: Power on the workload window (Closure 1, sign-off power report)
    :header-rows: 1
 
    * - part
      - power (mW)
    * - total
-     - 34.7
+     - 50.1
    * - SRAMs, all eight
-     - 22.6
+     - 22.7
    * - each SRAM
-     - 2.82 to 2.84
+     - 2.82 to 2.89
    * - clock tree
-     - 3.6
+     - 7.3
    * - registers
-     - 3.7
+     - 9.0
    * - logic
-     - 4.8
+     - 11.2
    * - leakage, included above
      - 1.2
 
@@ -480,7 +485,7 @@ figure therefore shows the drop inside the block from its pins. Your grid's
 drop up to the M9 pins adds to it, and the two levels must share the drop
 budget.
 
-.. list-table:: Static IR drop (Route 2, sign-off ir report)
+.. list-table:: Static IR drop (Closure 1, sign-off ir report)
    :header-rows: 1
 
    * - rail
@@ -488,12 +493,12 @@ budget.
      - worst place
      - limit
    * - ``VDD``
-     - 0.41% (2.84 mV)
-     - clock buffer of ``u_coef0``, (46.98, 46.17) um
+     - 0.69% (4.85 mV)
+     - clock buffer ``clkbuf_0_u_project.gclk_r1``, (61.40, 95.85) um
      - 3%
    * - ``VSS``
-     - 0.45% (3.13 mV)
-     - clock buffer of ``u_batch3``, (122.04, 25.38) um
+     - 0.50% (3.48 mV)
+     - clock buffer of ``u_batch1``, (144.61, 124.74) um
      - 3%
 
 Estimates

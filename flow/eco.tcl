@@ -207,7 +207,7 @@ if {!($added + $changed + $removed)} {
 # Reroute the changed nets
 set destroyed [destroy_wires $touched]
 global_route -end_incremental
-puts "ECO: rerouting $destroyed nets"
+puts "ECO: routing [llength $touched] changed nets, $destroyed of them from old wires"
 if {[llength $touched]} {
   route
 }

@@ -136,3 +136,47 @@ the figure.
      - 12,885
      - 57.5%
      - Route 2
+   * - closure 1, global route
+     - aa6f64a
+     - global route
+     - +0.8
+     - 0
+     - +7.7 (SS +24.1)
+     - 0
+     -
+     - 12,916
+     -
+     - Closure 1
+   * - closure 1, detailed route
+     - aa6f64a
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Closure 1
+   * - closure 1, ECO
+     - 30e6d6d, c2fd94c
+     - ECO, not finished (DRT-1231, then 803 router violations)
+     - +29.2 (router's database)
+     - 0
+     - -8.1 (router's database)
+     -
+     - 882 in the ECO's first route pass
+     -
+     -
+     - Closure 1
+   * - closure 1, sign-off
+     - c2fd94c
+     - full sign-off run on the router's database
+     - +29.2
+     - 0
+     - -8.1 (4 endpoints, TT -2.2)
+     - 0
+     - 0, deck 0 on 76 of 378 windows
+     - 12,916
+     - 57.6%
+     - Closure 1

@@ -8,76 +8,115 @@ tessellation factors, and writes a 64-bit record that the tessellator reads in
 the second pass. It is one flat hard macro, `azolla_pcu`, in ASAP7 at
 1.0 GHz, with eight SRAM macros.
 
-![Routed 1, flops coloured by unit, SRAMs dark grey with their pin edge in yellow](runs/routed_1.png)
+![Closure 1, routed: flops coloured by unit, other cells grey, SRAMs dark grey with their pin edge in yellow](runs/closure_1.png)
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. Timing figures
-rest in part on the SRAMs' typical-only Liberty, so they are estimates.
+Each figure names the commit and the run that produced it. Closure 1 is
+the run on one clean checkout recorded in `runs/closure_1.rst`. Its stages to
+detailed routing ran at aa6f64a, finish and sign-off at c2fd94c, and its
+database is the router's own, because the post-route ECO did not finish.
+Timing figures rest in part on the SRAMs' typical-only Liberty, so they are
+estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| throughput | 1 point per cycle | 1000 points per 1000 cycles | 2f5cb79, `signoff --only bench` (`test=workload`) |
-| patch latency | at most 36 cycles | 35 (pause run), 28 (workload), on RTL | 2f5cb79, `signoff --only bench` |
-| record latency | at most 5 cycles | 5, collisions included, on RTL | 2f5cb79, `signoff --only bench` |
+| throughput | 1 point per cycle | 1000 points per 1000 cycles | c2fd94c, Closure 1 (bench, `test=workload`) |
+| patch latency | at most 36 cycles from the ninth point | 35 at most over all bench runs on RTL, 28 on the final netlist (own script) | c2fd94c, Closure 1 |
+| record latency | at most 5 cycles | 5 on RTL and on the final netlist, collisions included | c2fd94c, Closure 1 |
 | reciprocal | faithful to 24 bits | 0 of 8,388,607 fractions unfaithful, worst error 11.26 of 128 units | e5cf87c, `runs/recip_check.rst` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (seed 2: 26 of 30, 20 of 20) | 2f5cb79, `signoff --only bench,mutants` |
-| coverage | 90% of lines and branches | 94.9% of lines, 93.5% of branches | 2555b86, `signoff --only coverage` |
-| clock | 1.0 ns, setup at SS with 5% OCV | WNS +32.9 ps, TNS 0 after routing (flow's extraction, not sign-off's) | b8b9de6, `runs/routed_1.rst` |
-| hold at SS and FF | no violation | one endpoint (scan_in[5]) misses by 10.8 ps at SS in both modes, FF met | b8b9de6, `runs/signoff_1.rst` |
-| port-register skew | within 30 ps of the mean | 23.5 ps at SS, 15.2 ps at FF | b8b9de6, `runs/signoff_1.rst` (own script) |
-| global and detailed route | no overflow, no router violation | overflow 0, 0 violations in the flow's own detailed route | b8b9de6, `runs/routed_1.rst` |
-| outline | 1.2:1 at 53% utilization | 207.36 x 172.80 um, 53.6% after placement | 77b2af0, `runs/placement_1.rst` |
-| cell count | about 50,000 placed | 79,959 placed | 77b2af0, `runs/placement_1.rst` |
-| SLVT share | at most 32% of cells | 7.29% of routed cells | b8b9de6, `runs/signoff_1.rst` (own script) |
-| fanout | at most 24 loads per data net | 24 at most, on the final netlist | b8b9de6, `runs/signoff_1.rst` (own script) |
-| latencies on the netlist | 36 and 5 cycles | 28 and 5 on the final netlist | b8b9de6, `runs/signoff_1.rst` (own script) |
-| static IR drop | at most 3% per rail | 0.40% VDD, 0.43% VSS, with an ideal feed over the M9 pins | b8b9de6, `runs/signoff_1.rst` |
-| DRC | no marker beyond a stock block's | 14 markers of M6.W.2 | b8b9de6, `runs/signoff_1.rst` |
-| routing | no router marker | 1 M3 corner-spacing marker | b8b9de6, `runs/signoff_1.rst` |
-| power | | 34.7 mW on the workload at TT (SRAMs from their Liberty) | b8b9de6, `runs/signoff_1.rst` |
-| LVS | clean | pass | b8b9de6, `runs/signoff_1.rst` |
-| slew | within Liberty's and the SDC's limits | 15 data pins over 320 ps at SS, 4 clock pins over 60 ps at TT | b8b9de6, `runs/signoff_1.rst` |
+| mutants | 26 of 30, 14 of 20 in control | 100%, 100% in control | c2fd94c, Closure 1 |
+| coverage | 90% of lines and branches | 98.8% of lines, 96.8% of branches | c2fd94c, Closure 1 |
+| clock | 1.0 ns, setup at SS with 5% OCV | WNS +29.2 ps, TNS 0, both modes | c2fd94c, Closure 1 |
+| hold at SS, TT and FF | no violation | **missed**: 4 endpoints at FF, worst -8.1 ps (scan_in[7] to u_patch.e4_cap[1]/SI); 1 at TT, -2.2 ps; SS +3.3 ps | c2fd94c, Closure 1 |
+| port-register skew | within 30 ps of the mean | 24.4 ps at SS, 14.1 ps at FF (own script); sign-off 21.7 ps | c2fd94c, Closure 1 |
+| clock-pin slew | at most 60 ps at TT | **missed**: 64.6 ps on 4 of 11,683 pins | c2fd94c, Closure 1 |
+| fanout | at most 24 loads per net | data nets 24 at most (`net9988`, own script); **missed** by one clock leaf, `clkbuf_4_2_0_clk_regs`, with 25 | c2fd94c, Closure 1 |
+| outline | 207.36 x 172.80 um, 35,832 um2 at most | 35,832 um2 | c2fd94c, Closure 1 |
+| utilization | 53% at sizing | 53.6% after placement, 57.6% routed | aa6f64a and c2fd94c, Closure 1 |
+| cell count | about 50,000 placed | 81,189 synthesized, 79,980 placed, 95,095 routed (12,916 um2) | aa6f64a, c2fd94c, Closure 1 |
+| SLVT share | at most 32% of cells | 7.26% | c2fd94c, Closure 1 (own script) |
+| global and detailed route | no overflow, no router violation | overflow 0, router 0, sign-off routing check 0 | c2fd94c, Closure 1 |
+| DRC | no marker beyond a stock block's | 0 (deck on 76 of 378 windows); grid via pads 0 over the whole die (own script) | c2fd94c, Closure 1 |
+| LVS | clean | pass | c2fd94c, Closure 1 |
+| slew and capacitance | Liberty's and the SDC's limits | pass at SS, TT and FF | c2fd94c, Closure 1 |
+| static IR drop | at most 3% per rail | 0.69%, ideal feed over the M9 pins | c2fd94c, Closure 1 |
+| power | | 50.1 mW at TT over the workload's full-traffic window (SRAMs 22.7 mW from their Liberty) | c2fd94c, Closure 1 |
+| equivalence, gate-level simulation, crossings | pass | pass | c2fd94c, Closure 1 |
+
+On the final netlist of Closure 1 the project's own latency script measured
+a patch latency of 28 cycles at most from the ninth point and a record latency of 5 cycles at most, over the workload and record-collision runs of the testbench. The largest data-net fanout is 24, on `net9988`, and the scan
+shift through all 32 chains and the four-state reset simulation pass
+(`make own-checks`).
 
 ## Status
 
-The RTL is frozen at the content of commit 8e5bf97, and the outline that the
-53% starting utilization gives on it at 1.2:1 is fixed: a die of
-207.36 x 172.80 um with a core of 203.04 x 168.48 um.
+**The block is not signed off.** Closure 1's full `signoff run` ends in
+`SIGNOFF FAIL`: 24 checks pass, among them drc, lvs, routing, equivalence,
+gate-level simulation, crossings, power and IR drop, and slack, clocks and
+electrical fail. Each miss stands in `signoff/pending` with its figure and
+cause.
 
-Closed: the specification, the interface and review documents, the bit-exact
-reference model, the RTL at full size, the self-checking testbench (twelve
-runs, all passing against the model, with the mutant and coverage bars met),
-the constraints of both modes, and the flow through detailed placement with
-scan, which meets the clock with positive slack before the clock tree.
+Closed in this pass:
+
+- The 584 M6 pads over 640 nm that the SRAM grid left at every M5/M8
+  crossing (the M6.W.2 markers). The deck and the project's grid pad check
+  now find none.
+- The hand-off SDCs read in plain OpenSTA and give sign-off's port slacks,
+  and every view is checked on a broken copy (`make views`).
+- CI runs the flow to global placement and takes 18 minutes.
 
 Open:
 
-- The design is not signed off. The first full `signoff run` on the routed
-  database (`runs/signoff_1.rst`) passed 23 checks and failed routing, drc,
-  slack, clocks, electrical and record, and each miss stands in `signoff/pending` with its figure
-  and cause. The next pass needs an ECO stage on the routed database (slew
-  repair, buffers on the scan ports), a stronger drive on one gated clock
-  branch, and a fix of the M6 width markers.
-- The static IR drop was analysed with each rail fed over all its M9 pin
-  shapes, which shows little about the grid. The real bump positions are not
-  known to the project yet.
-- The placed block has about 80,000 cells, against the specification's
-  estimate of 50,000. Most of it is arithmetic (`runs/point_buffer_depth.rst`).
+- Hold. The router's database misses hold at FF by 8.1 ps on 4 scan-input
+  endpoints. The post-route ECO (`flow/eco.tcl`) repairs them on the
+  extracted parasitics, but its detailed route did not finish on this
+  database: the first attempt stopped on DRT-1231, and in the second the
+  router held at about 800 M1 and M2 violations that it had not counted in
+  the main route. Tracing those violations is the next step.
+- The router's own count can miss a marker at a patch that it added
+  itself, as the M3 corner-spacing marker of Route 1 and Route 2 showed.
+  Closure 1's routing has none, but the flow holds no guard against it now.
+  The ECO's fresh check of the routes was taken out after its first attempt
+  (run record Closure 1).
+- Clock-pin slew at TT and one clock leaf with 25 loads, both from the tree
+  stage. `CTS_CLUSTER_SIZE` is now 20 for the next run, and the tree script's
+  move of late port registers onto upper clock nets still needs a slew bound.
+- The static IR drop uses an ideal feed over all M9 pin shapes, because the
+  bump positions are not known to the project yet.
+- The block has about 95,000 cells, against the architecture's estimate of
+  50,000. Most of it is arithmetic at full precision, scan and hold buffers
+  (`runs/point_buffer_depth.rst`).
 - The power grid has M8 straps only over the SRAMs, because M8 straps over
-  the standard-cell rows stopped the grid generator (PDN-0179). The rows reach
-  M9 through via stacks. Static IR drop has not been analysed.
+  the standard-cell rows stopped the grid generator (PDN-0179).
 - With `BACKLOG_LIMIT` raised far above its reset value the point queue can
   lag the backlog rule by a few cycles (specification, Point backlog).
 - The canonical order of edge corners is not built in the RTL, because it
   cannot change the result (specification, Half-edge lengths and factors).
 
+## Release 1.0
+
+Release 1.0 is @RELVERDICT@
+
+It contains the RTL, the testbench and model, the constraints, the flow with
+its ECO stage, the sign-off configuration, and the run records. The views are
+built, not committed: run `make final` and then `make views`, which writes
+GDS, LEF, Liberty at SS and FF, the final netlist, SPEF at SS and FF and the
+hand-off SDCs into `build/views/`, each read back and checked. The
+integration notes (`doc/integration.rst`) say how to place, time and connect
+the macro.
+
+Known limits: the hold, clock-slew and clock-fanout misses above; every
+figure that involves the SRAMs rests on their typical-only Liberty and is an
+estimate; the static IR drop uses an ideal feed.
+
 ## Tools
 
 The project needs the tools installed on the ASAP7 flow machine:
 OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
-numpy, and the `signoff` command, which is the project's sign-off.
+`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with
+its Python module (`$PYTHON_EXE`), Python 3 with numpy, and the `signoff`
+command, which is the project's sign-off.
 
 ## Test command
 
@@ -87,19 +126,23 @@ make ci
 
 It runs the model checks (including the exhaustive reciprocal check and its
 self-test), the unit tests, the `signoff` lock, design, bench, coverage and
-mutant checks, the flow through placement, `signoff run --early` on the
-placed database, and the floorplan and scan check. It takes about 35 minutes
-on 4 threads.
+mutant checks, the flow through global placement, where the scan chains are
+stitched, `signoff run --early` on the globally placed database, and the
+floorplan and scan check on it. On a clean clone with an empty HOME it took
+18 minutes on 4 threads at commit 30e6d6d.
 
 ## Building
 
 | command | what it does |
 |---|---|
-| `make place` | synthesis, floorplan, scan and placement in `build/flow/` |
-| `make final` | on from there: clock tree, repair, routing, fill, final database and GDS |
-| `make views` | hand-off views from the final database into `build/views/` |
+| `make global-place` | synthesis, floorplan, scan and global placement in `build/flow/` |
+| `make place` | on to detailed placement |
+| `make route` | on from there: clock tree, repair, global and detailed routing |
+| `make eco` | the post-route ECO on the routed database (`flow/eco.tcl`) |
+| `make final` | all of the above, then fill, final database and GDS |
+| `make views` | hand-off views from the final database into `build/views/`, each checked |
 | `make own-checks` | the project's own scripts on the final database and netlist |
-| `make signoff` | all of the above from a clean checkout, then `signoff run` on the whole block |
+| `make signoff` | `make final` from a clean checkout, then `signoff run` on the whole block with `--record`, the views and the own scripts |
 
 ## Repository
 
@@ -111,7 +154,7 @@ on 4 threads.
 | `model/` | bit-exact reference model, coefficient table generator, reciprocal check |
 | `tests/` | case generator, generated cases in `tests/cases/`, unit tests |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's own |
-| `flow/` | OpenROAD-flow-scripts settings and stage hooks |
+| `flow/` | OpenROAD-flow-scripts settings, stage hooks, the ECO stage and the view writers |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration and locked limits |
-| `runs/` | run table and run records |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `runs/` | run table, run records and `signoff.csv` |
