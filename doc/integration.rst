@@ -248,7 +248,7 @@ may use. It counts from the clock edge at the mean arrival of the table
 above, which is the mean over every register of that clock, the SRAMs left
 out. The hand-off SDC writes in the arrival at the register nearest that
 mean, derated late for maximum delays and early for minimum delays (at SS
-for ``clk`` in Route 2, 355.5 and 309.1 ps around a mean of 332.3 ps). The block's
+for ``clk`` in Closure 1, 355.4 and 308.9 ps around a mean of 332.1 ps). The block's
 port registers lie within 30 ps of that mean. An input budget runs from
 that edge to the data at the block's pin, and an output budget runs from
 the block's pin to your capturing register, setup included. Every minimum

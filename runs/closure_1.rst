@@ -187,6 +187,49 @@ moved five late port registers of the record and input units up onto
 ``CTS_CLUSTER_SIZE`` is now 20 for the next run. The move still needs a
 bound on the slew of the net that it moves a register onto.
 
+Views and the project's scripts
+-------------------------------
+
+``make views`` built and checked every view from the router's database. The
+hand-off SDCs, read in plain OpenSTA, gave all 1,208 port slacks of
+sign-off's run within 0.001 ps in each mode and corner, and each check
+failed once on its broken copy. ``make own-checks`` passed every script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - figure
+   * - ``check_vt_mix.py``
+     - SLVT 7.26% of cells (at most 32%)
+   * - ``check_fanout.py``
+     - data nets 24 loads at most (``net9988``); the clk tree's largest
+       fanout is 25, which the script exempts as a clock
+   * - ``check_grid_pads.tcl``
+     - no grid via pad over its layer's width on M4 to M7
+   * - ``check_port_skew.tcl``
+     - port registers within 24.4 ps of the mean at SS, 14.1 ps at FF
+   * - ``netlist_latency.py``
+     - patch latency 28 cycles, record latency 5 cycles, on the final
+       netlist
+   * - ``scan_shift.py``
+     - all 32 chains shift with 0 errors
+   * - ``reset_sim.py``
+     - no control output unknown after reset, netlist and RTL
+
+Release run
+-----------
+
+``signoff run --release`` on the same database, with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF FAIL azolla_pcu (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check now passes against ``runs/signoff.csv``, and the three
+misses are those of the full run. Release 1.0 is therefore not cut from this
+database.
+
 Not run or not judged
 ---------------------
 

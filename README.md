@@ -45,9 +45,12 @@ estimates.
 | equivalence, gate-level simulation, crossings | pass | pass | c2fd94c, Closure 1 |
 
 On the final netlist of Closure 1 the project's own latency script measured
-a patch latency of 28 cycles at most from the ninth point and a record latency of 5 cycles at most, over the workload and record-collision runs of the testbench. The largest data-net fanout is 24, on `net9988`, and the scan
-shift through all 32 chains and the four-state reset simulation pass
-(`make own-checks`).
+a patch latency of 28 cycles at most from the ninth point and a record
+latency of 5 cycles at most, over the workload and record-collision runs of
+the testbench. The largest data-net fanout is 24, on `net9988`. The scan
+shift through all 32 chains and the four-state reset simulation pass, and
+the hand-off SDCs give sign-off's 1,208 port slacks within 0.001 ps
+(`make own-checks`, `make views`).
 
 ## Status
 
@@ -96,10 +99,13 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is @RELVERDICT@
+Release 1.0 is not cut yet. `signoff run --release` on Closure 1's
+database (commit c2fd94c, recorded in `runs/closure_1.rst`) ends in
+`SIGNOFF FAIL azolla_pcu (not signed off): 25 passed; failed: slack, clocks,
+electrical`, so the release waits for a closure run that signs off.
 
-It contains the RTL, the testbench and model, the constraints, the flow with
-its ECO stage, the sign-off configuration, and the run records. The views are
+It will contain the RTL, the testbench and model, the constraints, the flow
+with its ECO stage, the sign-off configuration and the run records. The views are
 built, not committed: run `make final` and then `make views`, which writes
 GDS, LEF, Liberty at SS and FF, the final netlist, SPEF at SS and FF and the
 hand-off SDCs into `build/views/`, each read back and checked. The
