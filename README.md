@@ -135,7 +135,8 @@ self-test), the unit tests, the `signoff` lock, design, bench, coverage and
 mutant checks, the flow through global placement, where the scan chains are
 stitched, `signoff run --early` on the globally placed database, and the
 floorplan and scan check on it. On a clean clone with an empty HOME it took
-18 minutes on 4 threads at commit 30e6d6d.
+17.5 minutes on 4 threads at commit a3ce783, and the last landing's CI, on
+the previous flow through detailed placement, took 20 minutes.
 
 ## Building
 
