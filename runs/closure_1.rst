@@ -112,9 +112,21 @@ nets that the repair had changed, yet its first pass over the die counted
 Its second pass had brought them only to 803 after 90% of the die, so the
 run was stopped. These violations were already in the router's database,
 which the router had closed with 0 (DRT-0199); they lie largely in rows at
-the same y values as the bare check's markers above. Why a fresh pass of
-the router counts them, while sign-off's routing check passes the same
-database, is the first thing to trace in the next run of the ECO.
+the same y values as the bare check's markers above. A first pass of the router over
+the router's own database with nothing changed but the fill taken out, as
+the ECO does it, counted nearly the same:
+
+.. code-block:: text
+
+   read_db 5_3_fillcell.odb; remove_fillers; detailed_route -droute_end_iter 1
+   [INFO DRT-0199]   Number of violations = 776.
+   Viol/Layer          M1     M2
+   Metal Spacing      287    489
+
+So about 776 of the ECO's 882 violations come with the database and not
+from the repair. Why a fresh pass of the router counts them, while the main
+route closed with 0 and sign-off's routing check passes the same database,
+is the first thing to trace before the ECO runs again.
 
 Results
 -------

@@ -75,8 +75,9 @@ Open:
   endpoints. The post-route ECO (`flow/eco.tcl`) repairs them on the
   extracted parasitics, but its detailed route did not finish on this
   database: the first attempt stopped on DRT-1231, and in the second the
-  router held at about 800 M1 and M2 violations that it had not counted in
-  the main route. Tracing those violations is the next step.
+  router held at about 800 M1 and M2 violations. A fresh pass over the
+  unchanged routed database counts 776 of them, although the main route
+  closed with 0. Tracing those violations is the next step.
 - The router's own count can miss a marker at a patch that it added
   itself, as the M3 corner-spacing marker of Route 1 and Route 2 showed.
   Closure 1's routing has none, but the flow holds no guard against it now.
