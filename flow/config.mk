@@ -70,9 +70,6 @@ export MAX_ROUTING_LAYER = M7
 # Clock tree
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-# Cap the tree builder's sink clusters below the SDC's fanout limit of 24,
-# which sign-off holds clock nets to as well
-export CTS_CLUSTER_SIZE       = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 

@@ -204,7 +204,12 @@ if {!($added + $changed + $removed)} {
   puts "ECO: the repair found nothing to change"
 }
 
-# Reroute the changed nets
+# Reroute the changed nets. The router still works through the whole die in
+# its first passes: on Closure 1's unchanged routed database a plain pass
+# took 19 minutes on 8 threads and left 776 M1 and M2 spacing markers, and
+# the repair's 119 nets left 882 and then 803 after the second pass, where
+# that attempt was stopped. The main route's passes went from 16,110 through
+# 1,582, 851 and 18 to none, so the ECO lets the router run its passes out.
 set destroyed [destroy_wires $touched]
 global_route -end_incremental
 puts "ECO: routing [llength $touched] changed nets, $destroyed of them from old wires"
@@ -222,4 +227,4 @@ orfs_write_db $results/5_4_eco.odb
 set after [extract_and_time $results/5_4_eco.odb after]
 print_figures "before, the router's database" [lindex $before 1]
 print_figures "after" [lindex $after 1]
-puts "ECO: $added cells added, $changed resized or moved, $removed removed, $destroyed nets rerouted"
+puts "ECO: $added cells added, $changed resized or moved, $removed removed, [llength $touched] nets rerouted"

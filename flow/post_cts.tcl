@@ -73,17 +73,102 @@ dict for {sram_name net_name} $::sram_clock_nets {
     [$nearest getLocation] clkbuf_sram_$wrapper clknet_sram_$wrapper
   puts [format "Clock tree: %s hung beside %s, %.1f um away" $sram_name [$nearest getName] [expr {double($best) / $micron}]]
 }
+
+# Split every clock buffer that drives more pins than the SDC's fanout limit
+# of 24, which sign-off holds clock nets to as well. The tree builder left
+# clkbuf_4_2_0_clk_regs with 25 in Closure 1. A second buffer of the same
+# size, beside the first and on its input net, takes the half of the loads
+# that lies farther along the longer side of their box.
+set fanout_limit 24
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set pending {}
+  foreach port {clk ring_clk} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && [$master findMTerm GCLK] eq "NULL"} {
+        continue
+      }
+      foreach output {Y GCLK} {
+        set output_pin [[$iterm getInst] findITerm $output]
+        if {$output_pin ne "NULL" && [$output_pin getNet] ne "NULL"} {
+          lappend pending [$output_pin getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set split 0
+dict for {name net} [clock_tree_nets] {
+  set loads [clock_loads $net]
+  set driver [$net getFirstOutput]
+  if {[llength $loads] <= $fanout_limit || $driver eq "NULL"
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set ordered {}
+  foreach iterm $loads {
+    lappend ordered [list [lindex [$iterm getAvgXY] $axis] $iterm]
+  }
+  set moved {}
+  foreach entry [lrange [lsort -integer -index 0 $ordered] [expr {[llength $loads] / 2}] end] {
+    lappend moved [lindex $entry 1]
+  }
+  set buffer [$driver getInst]
+  add_clock_buffer [[$buffer getMaster] getName] [[$buffer findITerm A] getNet] $moved \
+    [$buffer getLocation] clkbuf_split_$split clknet_split_$split
+  puts "Clock tree: [$buffer getName] drove [llength $loads] pins, [llength $moved] moved to clkbuf_split_$split"
+  incr split
+}
+puts "Clock tree: $split clock buffers split at the fanout limit of $fanout_limit"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Pull port registers that arrive far from their clock's mean at the slow
 # corner back toward it, leaving room within the 30 ps limit for routing.
-# A register more than 20 ps early gets a BUFx2 in front of its clock pin. A
-# register more than 25 ps late moves up to its leaf buffer's input net,
-# which saves it one buffer stage. The late limit is looser because a moved
-# register hangs on an upper net with slower edges, and its clock-pin slew at
-# the typical corner must stay within 60 ps. A second pass catches registers
-# that the first one moved.
+# A register more than 20 ps early gets a BUFx2 in front of its clock pin.
+# Registers more than 25 ps late on one leaf net get a buffer of their own,
+# a copy of the buffer that drives their leaf buffer, beside it and on its
+# input net. They then skip the leaf stage, and the new buffer drives only
+# them, so that no other branch carries their wire. Closure 1 moved such
+# registers up onto the net above their leaf instead, which saved the same
+# stage but hung their long wire on a net with leaf buffers: four clock pins
+# read 64.6 ps of slew at the typical corner, over the 60 ps limit. A buffer
+# of the leaf's size beside the leaf, or at the registers, gained at most
+# 1 ps, because the wire out to the registers is most of their delay. A
+# second pass catches registers that the first one moved.
 set edge_of [port_register_edges]
 set early_limit -20.0
 set late_limit 25.0
@@ -92,6 +177,7 @@ foreach pass {1 2} {
     set pins [register_clock_pins $clock]
     lassign [clock_arrivals $pins slow] mean arrivals
     set early {}
+    set late {}
     foreach pin $pins arrival $arrivals {
       set offset [expr {$arrival - $mean}]
       set name [get_full_name [get_cells -of_objects $pin]]
@@ -109,11 +195,8 @@ foreach pass {1 2} {
         puts [format "Clock tree, pass $pass: %s is %+.1f ps late behind %s and stays" $name $offset [$driver getName]]
         continue
       }
-      set parent_net [[$driver findITerm A] getNet]
-      set clock_pin [sta::sta_to_db_pin $pin]
-      $clock_pin disconnect
-      $clock_pin connect $parent_net
-      puts [format "Clock tree, pass $pass: %s %+.1f ps, moved up to %s" $name $offset [$parent_net getName]]
+      dict lappend late $net [sta::sta_to_db_pin $pin]
+      puts [format "Clock tree, pass $pass: %s %+.1f ps, late behind %s" $name $offset [$driver getName]]
     }
     set count 0
     dict for {net clock_pins} $early {
@@ -121,8 +204,38 @@ foreach pass {1 2} {
         clkbuf_port_${clock}_${pass}_$count clknet_port_${clock}_${pass}_$count
       incr count
     }
+    set count 0
+    dict for {net clock_pins} $late {
+      set leaf [[$net getFirstOutput] getInst]
+      set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+      if {[llength $clock_pins] == [llength [clock_loads $net]]} {
+        puts "Clock tree, pass $pass: [llength $clock_pins] late registers are all of [$leaf getName]'s loads and stay"
+        continue
+      }
+      if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        puts "Clock tree, pass $pass: [llength $clock_pins] late registers behind [$leaf getName] have no buffer two stages up and stay"
+        continue
+      }
+      set parent [$parent getInst]
+      add_clock_buffer [[$parent getMaster] getName] [[$parent findITerm A] getNet] $clock_pins \
+        [$parent getLocation] clkbuf_late_${clock}_${pass}_$count clknet_late_${clock}_${pass}_$count
+      puts "Clock tree, pass $pass: [llength $clock_pins] late registers moved from [$leaf getName] to clkbuf_late_${clock}_${pass}_$count beside [$parent getName]"
+      incr count
+    }
   }
   estimate_parasitics -placement
+}
+set worst_fanout 0
+dict for {name net} [clock_tree_nets] {
+  set fanout [llength [clock_loads $net]]
+  if {$fanout > $worst_fanout} {
+    set worst_fanout $fanout
+    set worst_net $name
+  }
+}
+puts "Clock tree: largest clock-net fanout $worst_fanout ($worst_net), limit $fanout_limit"
+if {$worst_fanout > $fanout_limit} {
+  utl::error FLW 934 "clock net $worst_net drives $worst_fanout pins, over the limit of $fanout_limit"
 }
 global_connect
 
