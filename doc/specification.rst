@@ -108,8 +108,8 @@ handshake completes on the edge that starts a reset.
 A reset of one domain alone has these effects:
 
 * ``rst_n`` alone clears every patch in flight, both queues, the point buffer,
-  the status and record port registers, the shadow set and both configuration
-  banks. The coefficient and record SRAMs keep their contents, and the ring
+  the status and record port registers, the shadow set, both configuration
+  banks and ``BACKLOG_LIMIT``, which returns to its reset value. The coefficient and record SRAMs keep their contents, and the ring
   keeps running. Ring writes for the clk domain that arrive while it is in
   reset are dropped, and they set the sticky bit ``WRITE_DROPPED`` of the
   status word. The west senders must be reset with ``rst_n``, because points
@@ -217,8 +217,9 @@ You can write a larger value through the ring, for example to absorb bursts in
 a mode where the scheduler's timer is longer, at the cost of the latency
 bound. Note that once points pass through the queue SRAM, its single port is
 busy in nearly every cycle, and the issue stage can then wait a few cycles for
-a prefetched word. The bench's pause run saw a patch latency of 75 cycles at a
-limit of 40, where the rule above gives 72. At the reset value points never
+a prefetched word. In Closure 1's sign-off run, the bench's ``test=pause``
+run saw patch latencies up to 79 cycles over 231 patches under limits raised
+as far as 40, where the rule above gives 72 for a limit of 40. At the reset value points never
 pass through the SRAM, and the rule is exact.
 
 Point buffer slots
@@ -707,11 +708,18 @@ if anything, overstated.
 
 ``clk`` has one tree from its south-edge pin. The SRAM clock pins are taken
 off the tree builder's sinks and connected to the register tree afterwards.
-Registers at ports on all four edges arrive within 30 ps of their mean.
+Registers at ports on all four edges arrive within 30 ps of their mean. The
+tree stage delays a port register that arrives more than 20 ps early at SS
+with a BUFx2 in front of its clock pin. Port registers more than 25 ps late
+get a buffer of their own, a copy of the buffer two stages above them and
+beside it, so that they skip their leaf stage and no other branch carries
+their wire.
 
 Flops and clock buffers start in LVT, and SLVT may replace at most 32% of the
-cells. No data net drives more than 24 loads. The clock and ``scan_en`` are
-the only exceptions.
+cells. No data net drives more than 24 loads. The ``scan_en`` tree is the
+only exception. Clock nets are held to the same 24 loads: the tree stage
+splits any clock buffer that drives more, with a second buffer of the same
+size beside it, and stops if one is left over.
 
 Timing closure
 --------------
