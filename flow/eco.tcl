@@ -204,17 +204,31 @@ if {!($added + $changed + $removed)} {
   puts "ECO: the repair found nothing to change"
 }
 
-# Reroute the changed nets. The router still works through the whole die in
-# its first passes: on Closure 1's unchanged routed database a plain pass
-# took 19 minutes on 8 threads and left 776 M1 and M2 spacing markers, and
-# the repair's 119 nets left 882 and then 803 after the second pass, where
-# that attempt was stopped. The main route's passes went from 16,110 through
-# 1,582, 851 and 18 to none, so the ECO lets the router run its passes out.
-set destroyed [destroy_wires $touched]
+# Route the die again from its guides once anything changed. The router
+# reworks the whole die in its first passes even when only a few nets lack
+# wires: on Closure 1's unchanged routed database one plain pass took 19
+# minutes on 8 threads. Routing only the changed nets, with every other wire
+# kept, stopped on DRT-1231 at the scan pins of untouched flops in both runs
+# that tried it (Closure 1 at its third pass; Closure 2 at its third pass,
+# and again at the second pass of the retry, on three more pins). The main
+# route, which starts from the guides alone, closed in five passes in both
+# runs. So the ECO destroys every signal wire and keeps the guides, which
+# global routing has updated for the changed nets, as the main route had
+# them.
 global_route -end_incremental
-puts "ECO: routing [llength $touched] changed nets, $destroyed of them from old wires"
+set destroyed 0
 if {[llength $touched]} {
+  set names {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend names [$net getName]
+    }
+  }
+  set destroyed [destroy_wires $names]
+  puts "ECO: [llength $touched] nets changed; routing the die again from its guides, $destroyed wires taken out"
   route
+} else {
+  puts "ECO: no net changed, so the router's wires stand"
 }
 
 # Fill the rows again and write the database
@@ -227,4 +241,4 @@ orfs_write_db $results/5_4_eco.odb
 set after [extract_and_time $results/5_4_eco.odb after]
 print_figures "before, the router's database" [lindex $before 1]
 print_figures "after" [lindex $after 1]
-puts "ECO: $added cells added, $changed resized or moved, $removed removed, [llength $touched] nets rerouted"
+puts "ECO: $added cells added, $changed resized or moved, $removed removed, [llength $touched] nets changed, $destroyed wires routed anew"
