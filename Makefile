@@ -214,7 +214,8 @@ views:
 
 # ---------------------------------------------------------------------------
 # Sign-off: the whole block from a clean checkout, then the command and the
-# project's own scripts. Takes about three hours on 8 threads.
+# project's own scripts. Takes about four and a half hours on 8 threads,
+# two of them in detailed routing, once by the router and once by the ECO.
 # ---------------------------------------------------------------------------
 
 .PHONY: signoff

@@ -753,6 +753,14 @@ extracted parasitics with these margins.
      - hold inside a block reads 4 to 6 ps worse in flat timing at the top
        than in the block alone
 
-The ECO legalizes only new and changed cells and reroutes only the nets whose
-pins changed. When the router stops on a pin that has lost its access points
-(DRT-1231), the ECO routes that pin's net anew as well and routes again.
+The ECO legalizes only new and changed cells. Once it has changed anything,
+it takes out every signal wire and routes the die again from the global
+route's guides, which it has updated for the changed nets, as the main route
+does. Rerouting only the changed nets, with every other wire kept, stopped
+on DRT-1231 (a pin without access points) at scan pins of untouched flops in
+both runs that tried it (run records Closure 1 and Closure 2), and the
+router kept about 740 M1 and M2 spacing markers from one pass to the next.
+The full route costs about as long as the main route. When the router
+stops on DRT-1231 all the same, the ECO routes the named pin's net anew and
+routes again, three times at most. With nothing to change the router's
+wires stand.

@@ -180,3 +180,36 @@ the figure.
      - 12,916
      - 57.6%
      - Closure 1
+   * - closure 2, global route
+     - 7924329
+     - global route
+     - +0.6
+     - 0
+     - +7.3 (SS +24.1)
+     - 0
+     -
+     - 12,920
+     - 57.6%
+     - Closure 2
+   * - closure 2, detailed route
+     - 7924329
+     - detailed route
+     - +26.8 (extracted)
+     - 0
+     - -0.4 (1 endpoint, extracted)
+     -
+     - 0
+     - 12,920
+     - 57.6%
+     - Closure 2
+   * - closure 2, ECO attempt 1
+     - 7924329
+     - ECO, stopped (DRT-1231 twice)
+     -
+     -
+     -
+     -
+     - 740 after the second pass
+     -
+     -
+     - Closure 2

@@ -54,38 +54,39 @@ the hand-off SDCs give sign-off's 1,208 port slacks within 0.001 ps
 
 ## Status
 
-**The block is not signed off.** Closure 1's full `signoff run` ends in
-`SIGNOFF FAIL`: 24 checks pass, among them drc, lvs, routing, equivalence,
-gate-level simulation, crossings, power and IR drop, and slack, clocks and
-electrical fail. Each miss stands in `signoff/pending` with its figure and
-cause.
+**The block is not signed off.** The last full `signoff run` is Closure 1's,
+which ends in `SIGNOFF FAIL`: 24 checks pass, among them drc, lvs, routing,
+equivalence, gate-level simulation, crossings, power and IR drop, and
+slack, clocks and electrical fail. Each miss stands in `signoff/pending`
+with its figure and cause. The table above is that run's.
 
-Closed in this pass:
+Closure 2 (`runs/closure_2.rst`), a second `make signoff` from a clean
+clone, carries the fixes for all three misses. It routed clean with the
+tree stage's new rules, and its ECO stage is being rerun with a full route
+from the guides; sign-off has not judged its database yet.
 
-- The 584 M6 pads over 640 nm that the SRAM grid left at every M5/M8
-  crossing (the M6.W.2 markers). The deck and the project's grid pad check
-  now find none.
-- The hand-off SDCs read in plain OpenSTA and give sign-off's port slacks,
-  and every view is checked on a broken copy (`make views`).
-- CI runs the flow to global placement and takes 18 minutes.
+Fixed at the cause since Closure 1, not yet confirmed by sign-off:
+
+- Clock fanout. The tree stage splits every clock buffer that drives more
+  than 24 pins and stops if one is left. Closure 2's largest clock fanout
+  is 23, where Closure 1 had 25.
+- Clock-pin slew. Late port registers no longer move up onto the net above
+  their leaf buffer. They get a buffer of their own two stages up, so that
+  no other branch carries their wire. An OpenSTA estimate at TT on Closure
+  2's router database reads 48.6 ps at the pin that read 64.6 ps in Closure 1.
+- ECO routing. Routing only the changed nets stopped on DRT-1231 at the scan
+  pins of untouched flops in both runs that tried it. The ECO now routes the
+  die again from its guides once the repair has changed anything.
 
 Open:
 
-- Hold. The router's database misses hold at FF by 8.1 ps on 4 scan-input
-  endpoints. The post-route ECO (`flow/eco.tcl`) repairs them on the
-  extracted parasitics, but its detailed route did not finish on this
-  database: the first attempt stopped on DRT-1231, and in the second the
-  router held at about 800 M1 and M2 violations. A fresh pass over the
-  unchanged routed database counts 776 of them, although the main route
-  closed with 0. Tracing those violations is the next step.
+- Hold. Closure 2's router database misses hold at FF by 0.4 ps on 1
+  endpoint (the ECO's extraction), which the ECO repairs; Closure 1's missed
+  by 8.1 ps on 4. The ECO's full route takes about as long as the main
+  route, so `make signoff` now takes about four and a half hours.
 - The router's own count can miss a marker at a patch that it added
   itself, as the M3 corner-spacing marker of Route 1 and Route 2 showed.
-  Closure 1's routing has none, but the flow holds no guard against it now.
-  The ECO's fresh check of the routes was taken out after its first attempt
-  (run record Closure 1).
-- Clock-pin slew at TT and one clock leaf with 25 loads, both from the tree
-  stage. `CTS_CLUSTER_SIZE` is now 20 for the next run, and the tree script's
-  move of late port registers onto upper clock nets still needs a slew bound.
+  Closure 1's routing has none, and sign-off's routing check covers it.
 - The static IR drop uses an ideal feed over all M9 pin shapes, because the
   bump positions are not known to the project yet.
 - The block has about 95,000 cells, against the architecture's estimate of
@@ -136,8 +137,7 @@ self-test), the unit tests, the `signoff` lock, design, bench, coverage and
 mutant checks, the flow through global placement, where the scan chains are
 stitched, `signoff run --early` on the globally placed database, and the
 floorplan and scan check on it. On a clean clone with an empty HOME it took
-17.5 minutes on 4 threads at commit a3ce783, and the last landing's CI, on
-the previous flow through detailed placement, took 20 minutes.
+16.5 minutes (990 s) at commit a0e17de.
 
 ## Building
 
