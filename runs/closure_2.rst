@@ -167,15 +167,32 @@ ECO attempt 2: the die from its guides
 --------------------------------------
 
 At 8749976 the ECO timed the router's database as above, found the same 57
-endpoints, added the same 53 cells, took out 95,441 signal wires and started
-the router on the guides.
+endpoints, added the same 53 cells (changing 106 nets), took out 95,441
+signal wires and routed the die from the guides. The router's passes read
+16,282, 1,642, 778, 20 and 0, in 1 h 1 min on 8 threads (peak 33 GB), with
+no DRT-1231. The ECO then timed its own database in the same way:
+
+.. code-block:: text
+
+   ECO: after (ps; counts of endpoints or pins)
+     mode  corner setup WNS  setup TNS  hold WNS   hold TNS  holds  slew   cap
+     func  slow        26.5        0.0      14.0        0.0      0     0     0
+     func  fast       164.6        0.0       2.5        0.0      0     0     0
+     shift slow       495.5        0.0      32.2        0.0      0     0     0
+     shift fast       750.5        0.0       9.9        0.0      0     0     0
+   ECO: 53 cells added, 0 resized or moved, 0 removed, 106 nets changed, 95441 wires routed anew
+
+So the repair to a 6 ps margin kept 2.5 ps at FF once the whole die was
+routed again: the second route took about 3.5 ps of it, where the first
+took about 8 ps of the global route's margin (+7.3 ps at global route,
+-0.4 ps after routing).
 
 Not run or not judged
 ---------------------
 
-- The second ECO attempt was still routing when this record was written.
-  Fill, the final database, the GDS, the sign-off run, the views and the
-  project's own scripts have not run on this run's database, so sign-off
-  has not judged any of its fixes, and the pending rows stay.
+- Fill, the final database and the GDS, then the sign-off run, the views
+  and the project's own scripts were still to run on the ECO's database
+  when this record was written, so sign-off has not judged any of the fixes
+  and the pending rows stay.
 - The clock-pin slew figure above is an estimate from an OpenSTA session,
   not sign-off's check.

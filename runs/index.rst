@@ -213,3 +213,14 @@ the figure.
      -
      -
      - Closure 2
+   * - closure 2, ECO attempt 2
+     - 8749976
+     - ECO, the die routed again from its guides
+     - +26.5 (extracted)
+     - 0
+     - +2.5 (extracted)
+     -
+     - 0
+     -
+     -
+     - Closure 2

@@ -62,8 +62,10 @@ with its figure and cause. The table above is that run's.
 
 Closure 2 (`runs/closure_2.rst`), a second `make signoff` from a clean
 clone, carries the fixes for all three misses. It routed clean with the
-tree stage's new rules, and its ECO stage is being rerun with a full route
-from the guides; sign-off has not judged its database yet.
+tree stage's new rules. Its ECO, rerun at 8749976 with a full route from
+the guides, routed with 0 violations and reads hold +2.5 ps at FF and setup
++26.5 ps at SS on its own extraction, with no slew or capacitance
+violation. Sign-off has not judged that database yet.
 
 Fixed at the cause since Closure 1, not yet confirmed by sign-off:
 
@@ -81,9 +83,10 @@ Fixed at the cause since Closure 1, not yet confirmed by sign-off:
 Open:
 
 - Hold. Closure 2's router database misses hold at FF by 0.4 ps on 1
-  endpoint (the ECO's extraction), which the ECO repairs; Closure 1's missed
-  by 8.1 ps on 4. The ECO's full route takes about as long as the main
-  route, so `make signoff` now takes about four and a half hours.
+  endpoint (the ECO's extraction), and the ECO's database meets it with
+  2.5 ps; Closure 1's missed by 8.1 ps on 4. Sign-off has not judged it.
+  The ECO's full route takes about as long as the main route (1 h 1 min),
+  so `make signoff` now takes about four and a half hours.
 - The router's own count can miss a marker at a patch that it added
   itself, as the M3 corner-spacing marker of Route 1 and Route 2 showed.
   Closure 1's routing has none, and sign-off's routing check covers it.
