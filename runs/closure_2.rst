@@ -187,6 +187,13 @@ routed again: the second route took about 3.5 ps of it, where the first
 took about 8 ps of the global route's margin (+7.3 ps at global route,
 -0.4 ps after routing).
 
+The final database after fill (``6_final.odb``, written at 10:55) is drawn
+in ``closure_2.png`` by ``scripts/layout_picture.py`` at 600 pixels: flops
+coloured by unit, other cells grey, SRAMs dark grey with their pin edge in
+yellow.
+
+.. image:: closure_2.png
+
 Not run or not judged
 ---------------------
 
