@@ -194,12 +194,46 @@ yellow.
 
 .. image:: closure_2.png
 
+Sign-off run
+------------
+
+``make signoff`` then ran fill, the final report and the GDS, and started
+``signoff run signoff/azolla_pcu.toml -j 8 --record --out
+build/signoff/full`` on the ECO's database at 11:02. By 11:16 these groups
+had finished:
+
+.. code-block:: text
+
+   PASS  size, placement, structure, grid, design, equiv, crossings, parasitics,
+         corners, coverage, lvs, bench, macros, power, constrained, exceptions,
+         sdc, gatesim
+   FAIL  electrical   19 of 20 items passed
+         fail pending/fanout/*: nothing fails under the pending row azolla_pcu:electrical:fanout/*: remove the row
+   FAIL  slack        42 of 43 items passed
+         fail pending/hold/*: nothing fails under the pending row azolla_pcu:slack:hold/*: remove the row
+   FAIL  clocks       16 of 17 items passed
+         fail pending/slew/*: nothing fails under the pending row azolla_pcu:clocks:slew/*: remove the row
+   N/A   frozen, lock, rebuilt, antenna
+
+So the hold, clock-slew and fanout checks pass on this database, and the
+three groups fail only on the pending rows, which the checkout at 8749976
+still carried. The rows are removed after this run. Sign-off's hold reports
+give the worst hold slack as +2.5 ps at FF, +10.9 ps at TT and +14.0 ps at
+SS, in both modes (``timing/*/*/hold.rpt``), as the ECO's own table gave.
+
 Not run or not judged
 ---------------------
 
-- Fill, the final database and the GDS, then the sign-off run, the views
-  and the project's own scripts were still to run on the ECO's database
-  when this record was written, so sign-off has not judged any of the fixes
-  and the pending rows stay.
-- The clock-pin slew figure above is an estimate from an OpenSTA session,
-  not sign-off's check.
+- The sign-off run's remaining groups (routing, drc, ir, mutants and the
+  rest) were still running when this record was written, and the session
+  stopped before they did, so the run gave no verdict line and no
+  ``runs/signoff.csv``. The views were not built on this database.
+- ``make own-checks`` ran by hand beside the sign-off run on the final
+  database and passed every script: SLVT 7.26% of cells, data nets 24 loads
+  at most (``net9988``), clk tree 23 at most, every port register within
+  30 ps of its clock's mean at SS and FF, patch latency 28 and record latency 5 cycles on the
+  final netlist, all 32 chains shift, and reset simulation on netlist and
+  RTL. ``make signoff``'s own pass of the scripts did not run.
+- The clock-pin slew figure in the estimate above is from an OpenSTA
+  session, not sign-off's check; sign-off's clocks group passed the slew
+  item on this database.

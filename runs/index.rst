@@ -224,3 +224,14 @@ the figure.
      -
      -
      - Closure 2
+   * - closure 2, sign-off (partial)
+     - 8749976
+     - sign-off groups to gatesim; routing, drc, ir, mutants not finished
+     -
+     -
+     - +2.5 (TT +10.9, SS +14.0)
+     -
+     -
+     -
+     -
+     - Closure 2

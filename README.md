@@ -64,29 +64,31 @@ Closure 2 (`runs/closure_2.rst`), a second `make signoff` from a clean
 clone, carries the fixes for all three misses. It routed clean with the
 tree stage's new rules. Its ECO, rerun at 8749976 with a full route from
 the guides, routed with 0 violations and reads hold +2.5 ps at FF and setup
-+26.5 ps at SS on its own extraction, with no slew or capacitance
-violation. Sign-off has not judged that database yet.
++26.5 ps at SS on its own extraction. Its sign-off run passed the hold,
+clock-slew and fanout items, and slack, clocks and electrical failed only
+because the pending rows for them had nothing left to fail under; the rows
+are now removed. The run's routing, drc, ir, mutants and later groups had
+not finished when the session stopped, so it gave no verdict, and the
+block is not signed off until one `make signoff` ends in SIGNOFF PASS.
 
-Fixed at the cause since Closure 1, not yet confirmed by sign-off:
+Fixed at the cause since Closure 1, seen to pass in Closure 2's sign-off
+groups that finished:
 
 - Clock fanout. The tree stage splits every clock buffer that drives more
   than 24 pins and stops if one is left. Closure 2's largest clock fanout
   is 23, where Closure 1 had 25.
 - Clock-pin slew. Late port registers no longer move up onto the net above
   their leaf buffer. They get a buffer of their own two stages up, so that
-  no other branch carries their wire. An OpenSTA estimate at TT on Closure
-  2's router database reads 48.6 ps at the pin that read 64.6 ps in Closure 1.
-- ECO routing. Routing only the changed nets stopped on DRT-1231 at the scan
-  pins of untouched flops in both runs that tried it. The ECO now routes the
-  die again from its guides once the repair has changed anything.
+  no other branch carries their wire.
+- Hold. The ECO routes the die again from its guides once the repair has
+  changed anything, because routing only the changed nets stopped on
+  DRT-1231 at the scan pins of untouched flops in both runs that tried it.
+  Sign-off's worst hold is +2.5 ps at FF, +10.9 ps at TT, +14.0 ps at SS.
 
 Open:
 
-- Hold. Closure 2's router database misses hold at FF by 0.4 ps on 1
-  endpoint (the ECO's extraction), and the ECO's database meets it with
-  2.5 ps; Closure 1's missed by 8.1 ps on 4. Sign-off has not judged it.
-  The ECO's full route takes about as long as the main route (1 h 1 min),
-  so `make signoff` now takes about four and a half hours.
+- Run time. The ECO's full route takes about as long as the main route
+  (1 h 1 min), so `make signoff` now takes about four and a half hours.
 - The router's own count can miss a marker at a patch that it added
   itself, as the M3 corner-spacing marker of Route 1 and Route 2 showed.
   Closure 1's routing has none, and sign-off's routing check covers it.
@@ -117,7 +119,7 @@ hand-off SDCs into `build/views/`, each read back and checked. The
 integration notes (`doc/integration.rst`) say how to place, time and connect
 the macro.
 
-Known limits: the hold, clock-slew and clock-fanout misses above; every
+Known limits: no full sign-off verdict on the fixed database yet; every
 figure that involves the SRAMs rests on their typical-only Liberty and is an
 estimate; the static IR drop uses an ideal feed.
 
