@@ -197,43 +197,74 @@ yellow.
 Sign-off run
 ------------
 
-``make signoff`` then ran fill, the final report and the GDS, and started
+``make signoff`` then ran fill, the final report and the GDS, and
 ``signoff run signoff/azolla_pcu.toml -j 8 --record --out
-build/signoff/full`` on the ECO's database at 11:02. By 11:16 these groups
-had finished:
+build/signoff/full`` on the ECO's database, from 11:02 to 11:21:
 
 .. code-block:: text
 
-   PASS  size, placement, structure, grid, design, equiv, crossings, parasitics,
-         corners, coverage, lvs, bench, macros, power, constrained, exceptions,
-         sdc, gatesim
+   SIGNOFF FAIL azolla_pcu (not signed off): 24 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    FAIL  electrical   19 of 20 items passed
-         fail pending/fanout/*: nothing fails under the pending row azolla_pcu:electrical:fanout/*: remove the row
+           fail pending/fanout/*: nothing fails under the pending row azolla_pcu:electrical:fanout/*: remove the row
    FAIL  slack        42 of 43 items passed
-         fail pending/hold/*: nothing fails under the pending row azolla_pcu:slack:hold/*: remove the row
+           fail pending/hold/*: nothing fails under the pending row azolla_pcu:slack:hold/*: remove the row
    FAIL  clocks       16 of 17 items passed
-         fail pending/slew/*: nothing fails under the pending row azolla_pcu:clocks:slew/*: remove the row
-   N/A   frozen, lock, rebuilt, antenna
+           fail pending/slew/*: nothing fails under the pending row azolla_pcu:clocks:slew/*: remove the row
 
-So the hold, clock-slew and fanout checks pass on this database, and the
-three groups fail only on the pending rows, which the checkout at 8749976
-still carried. The rows are removed after this run. Sign-off's hold reports
-give the worst hold slack as +2.5 ps at FF, +10.9 ps at TT and +14.0 ps at
-SS, in both modes (``timing/*/*/hold.rpt``), as the ECO's own table gave.
+Every check passed on this database: hold, clock slew and fanout included,
+with drc, routing, lvs, ir, mutants and the rest. The three groups failed
+only because the checkout at 8749976 still carried the pending rows for
+them, which nothing failed under. The rows are removed after this run. The
+run wrote ``runs/signoff.csv`` (committed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - Closure 1
+     - Closure 2
+   * - setup WNS at SS
+     - +29.2 ps
+     - +26.5 ps
+   * - hold WNS at FF, TT, SS
+     - -8.1, -2.2, +3.3 ps
+     - +2.5, +10.9, +14.0 ps
+   * - clock-pin slew at TT
+     - 64.6 ps (4 pins over)
+     - 48.2 ps
+   * - port-register skew
+     - 21.7 ps
+     - 21.0 ps
+   * - largest fanout
+     - 25 (one clock leaf)
+     - within 24
+   * - drc, routing, lvs
+     - 0, 0, pass
+     - 0, 0, pass
+   * - power on the workload window, static IR drop
+     - 50.1 mW, 0.69%
+     - 50.1 mW, 0.69%
+   * - placed cells, cell area, utilization
+     - 95,095, 12,916 um2, 57.6%
+     - 95,196, 12,924 um2, 57.6%
+   * - coverage, mutants
+     - 98.8% / 96.8%, 100%
+     - 98.8% / 96.8%, 100%
 
 Not run or not judged
 ---------------------
 
-- The sign-off run's remaining groups (routing, drc, ir, mutants and the
-  rest) were still running when this record was written, and the session
-  stopped before they did, so the run gave no verdict line and no
-  ``runs/signoff.csv``. The views were not built on this database.
+- The block is not signed off by this run, since its verdict is FAIL on the
+  three pending rows. A ``make signoff`` with the rows removed has not run.
+- ``make signoff`` went on to the views after the sign-off run, and the
+  session stopped before the views and ``make signoff``'s own pass of the
+  scripts finished, so no view of this database is checked.
 - ``make own-checks`` ran by hand beside the sign-off run on the final
   database and passed every script: SLVT 7.26% of cells, data nets 24 loads
   at most (``net9988``), clk tree 23 at most, every port register within
-  30 ps of its clock's mean at SS and FF, patch latency 28 and record latency 5 cycles on the
-  final netlist, all 32 chains shift, and reset simulation on netlist and
-  RTL. ``make signoff``'s own pass of the scripts did not run.
-- The clock-pin slew figure in the estimate above is from an OpenSTA
-  session, not sign-off's check; sign-off's clocks group passed the slew
-  item on this database.
+  30 ps of its clock's mean at SS and FF, patch latency 28 and record
+  latency 5 cycles on the final netlist, all 32 chains shift, and reset
+  simulation on netlist and RTL.
+- ``signoff run --release`` did not run on this database.
+- The clock-pin slew estimate above is from an OpenSTA session; sign-off's
+  figure is 48.2 ps.

@@ -224,14 +224,14 @@ the figure.
      -
      -
      - Closure 2
-   * - closure 2, sign-off (partial)
+   * - closure 2, sign-off
      - 8749976
-     - sign-off groups to gatesim; routing, drc, ir, mutants not finished
-     -
-     -
+     - full sign-off run on the ECO's database; fails only on the pending rows
+     - +26.5
+     - 0
      - +2.5 (TT +10.9, SS +14.0)
-     -
-     -
-     -
-     -
+     - 0
+     - 0, deck 0
+     - 12,924
+     - 57.6%
      - Closure 2

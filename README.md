@@ -64,15 +64,18 @@ Closure 2 (`runs/closure_2.rst`), a second `make signoff` from a clean
 clone, carries the fixes for all three misses. It routed clean with the
 tree stage's new rules. Its ECO, rerun at 8749976 with a full route from
 the guides, routed with 0 violations and reads hold +2.5 ps at FF and setup
-+26.5 ps at SS on its own extraction. Its sign-off run passed the hold,
-clock-slew and fanout items, and slack, clocks and electrical failed only
-because the pending rows for them had nothing left to fail under; the rows
-are now removed. The run's routing, drc, ir, mutants and later groups had
-not finished when the session stopped, so it gave no verdict, and the
-block is not signed off until one `make signoff` ends in SIGNOFF PASS.
++26.5 ps at SS on its own extraction. Its full sign-off run on that
+database ends in `SIGNOFF FAIL azolla_pcu (not signed off): 24 passed;
+failed: slack, clocks, electrical`, and those three groups fail only on
+`nothing fails under the pending row ...: remove the row`: every check
+passed, hold, clock slew, fanout, drc, routing, lvs and IR drop included
+(setup +26.5 ps at SS, hold +2.5 ps at FF, clock-pin slew 48.2 ps at TT,
+port skew 21.0 ps, 95,196 cells, 12,924 um2, 57.6%). The rows are now
+removed, so `signoff/pending` is empty. A `make signoff` with them removed,
+the views on this database and `--release` have not run yet, so the block
+is not signed off and the table above stays Closure 1's.
 
-Fixed at the cause since Closure 1, seen to pass in Closure 2's sign-off
-groups that finished:
+Fixed at the cause since Closure 1, and passed in Closure 2's sign-off run:
 
 - Clock fanout. The tree stage splits every clock buffer that drives more
   than 24 pins and stops if one is left. Closure 2's largest clock fanout
