@@ -1,13 +1,13 @@
 Design review
 =============
 
-The architecture of Azolla-PCU was reviewed before design work by reviewers
-who had no part in it and worked from the requirements and the architecture
-alone. Every finding came with a failing case, and each is fixed in the design
-as it stands. A second reading of the architecture later raised four more
-cases (S1 to S4), and each of them held. The last column names the bench run
-that shows the fix (you start it with ``test=NAME`` on the top-level
-testbench), or else the run record or the script.
+Azolla-PCU was reviewed before design work by reviewers who had no part in it
+and worked only from its targets and its first written description. Each
+finding came with a failing case and is fixed in the design as it stands. A
+second reading later raised four more cases (S1 to S4), and each of them
+held. The last column names the bench run that covers the fix (you start it
+with ``test=NAME`` on the top-level testbench), or else the run record or the
+script.
 
 Ordinary operation
 ------------------

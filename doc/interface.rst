@@ -6,8 +6,8 @@ reports each patch's survival on its north edge, answers record requests on
 its east edge and is configured through a register ring on its south edge.
 Cycle numbers count cycles of the port's clock. A transfer takes place
 on a rising edge at which valid and ready are both high, and "accepted in
-cycle t" means the transfer on the edge that ends cycle t. You find the
-arithmetic behind every result in the Azolla-PCU specification.
+cycle t" means the transfer on the edge that ends cycle t. You will find the
+arithmetic behind the results in the Azolla-PCU specification.
 
 Ports
 -----
@@ -185,7 +185,7 @@ the nine points 9n to 9n + 8 counted from reset.
   port register) is at or above ``BACKLOG_LIMIT``.
 * The point queue SRAM holds 63 or more unread words, which only a
   ``BACKLOG_LIMIT`` above 63 can reach.
-* ``rst_n`` is asserted or was released less than two edges ago.
+* The clk domain is in reset or leaving it (see Reset).
 
 ``hdr_ready`` is low while the block holds 64 headers that the patch engine
 has not yet taken, and in reset. It can also fall for one cycle when the
@@ -194,8 +194,8 @@ read of the single-port header SRAM takes that cycle. Outside reset and a
 full queue it is never low for two cycles in a row, so headers can always run
 at one per cycle in bursts and at one per patch on average.
 
-Both ready outputs come from registers. You may hold valid high while ready is
-low, and you may drop valid at any time while no transfer takes place.
+You may hold valid high while ready is low, and you may drop valid at any
+time while no transfer takes place.
 
 Status and latency
 ------------------
@@ -241,9 +241,11 @@ high ``ring_out_*`` equals ``ring_in_*`` one ring_clk cycle earlier. The one
 exception is a read (``write`` low) of this node's ``STATUS``, which leaves
 with ``data`` replaced by the status word. A packet belongs to this node when
 ``addr[15:13]`` equals ``ring_node_id``, and ``addr[12:0]`` is then the local
-address. A write to this node is forwarded
-unchanged after it takes effect. Writes to local addresses outside the map are
-ignored, and reads of them are forwarded unchanged.
+address. A write to this node is forwarded unchanged on the ring_clk edge
+that takes it. A write to ``STATUS`` takes effect on that edge, and a write to
+a clk-domain register later, as given below the Status word table.
+Writes to local addresses outside the map are ignored, and reads of them are
+forwarded unchanged.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -257,7 +259,7 @@ ignored, and reads of them are forwarded unchanged.
    * - 0x000
      - ``STATUS``
      - ring_clk
-     - 3:0
+     - 2:0
      - 0
      - a read returns the status word, and a write with bit 2 set clears
        ``WRITE_DROPPED``

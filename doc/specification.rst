@@ -11,11 +11,12 @@ so one patch every nine cycles. The GPU holds eight identical copies, one per
 geometry engine.
 
 The block is one flat hard macro named ``azolla_pcu`` in ASAP7, with eight SRAM
-macros. The architecture estimated about 50,000 placed cells. The routed block
+macros. The first estimate was about 50,000 placed cells, and the routed block
 has about 95,000, because the arithmetic at full precision, the scan flops and
 the hold buffers that the SRAM inputs need are far larger than the estimate
-allowed for (see Point buffer slots). You find the ports, the register map and
-the ordering rules at the ports in the Azolla-PCU interface specification.
+allowed for (see Point buffer slots). You will find the ports, the register
+map and the ordering rules at the ports in the Azolla-PCU interface
+specification.
 
 Block structure
 ---------------
@@ -95,7 +96,7 @@ Clocks and resets
      - ring node, status word, write side of the crossing FIFO
 
 ``clk`` arrives already divided from the 2.0 GHz command clock, and the
-command clock never enters the block.
+command clock does not enter the block.
 
 Each domain has its own active-low reset, ``rst_n`` for the clk domain and
 ``rst_ring_n`` for the ring domain. Both are asserted asynchronously and
@@ -109,8 +110,9 @@ A reset of one domain alone has these effects:
 
 * ``rst_n`` alone clears every patch in flight, both queues, the point buffer,
   the status and record port registers, the shadow set, both configuration
-  banks and ``BACKLOG_LIMIT``, which returns to its reset value. The coefficient and record SRAMs keep their contents, and the ring
-  keeps running. Ring writes for the clk domain that arrive while it is in
+  banks and ``BACKLOG_LIMIT``, which returns to its reset value. The
+  coefficient and record SRAMs keep their contents, and the ring keeps
+  running. Ring writes for the clk domain that arrive while it is in
   reset are dropped, and they set the sticky bit ``WRITE_DROPPED`` of the
   status word. The west senders must be reset with ``rst_n``, because points
   carry no framing, and the first point after reset is point 0 of a patch.
@@ -197,7 +199,7 @@ The latency counts from the ninth point, so a patch's header must be in the
 block before its ninth point is taken. ``pt_ready`` is held low while the next
 point is the ninth point of a patch whose header has not been accepted in an
 earlier cycle. Points 0 to 7 of a patch may lead its header. With this rule
-the patch engine never waits for a header, patches reach the engine at least
+the patch engine does not wait for a header, patches reach the engine at least
 nine cycles apart, and the record SRAMs see at most one write every nine
 cycles.
 
@@ -219,8 +221,8 @@ bound. Note that once points pass through the queue SRAM, its single port is
 busy in nearly every cycle, and the issue stage can then wait a few cycles for
 a prefetched word. In Closure 1's sign-off run, the bench's ``test=pause``
 run saw patch latencies up to 79 cycles over 231 patches under limits raised
-as far as 40, where the rule above gives 72 for a limit of 40. At the reset value points never
-pass through the SRAM, and the rule is exact.
+as far as 40, where the rule above gives 72 for a limit of 40. At the reset
+value points do not pass through the SRAM, and the rule is exact.
 
 Point buffer slots
 ~~~~~~~~~~~~~~~~~~
@@ -231,19 +233,18 @@ minima into the slot when the ninth point passes, and B writes each projected
 point. A slot is complete when B has written its ninth point. The issue stage
 holds point 0 of a patch while no slot is free, and the backlog grows
 meanwhile. The hold is decoded from registered state and stops only the issue
-stage, so the pipeline behind it never stalls.
+stage, so the pipeline behind it does not stall.
 
 Counted from the acceptance of point 0, a slot is busy from the issue of
 point 0 at edge 2 to its release at E1 of the ninth point (edge 27), about 26
 cycles or 2.9 patch intervals. Three slots are therefore the least that
-sustain one point per cycle. ``POINT_BUFFER_PATCHES`` is accepted from 2 to 8
-and is set to 3. The first synthesis gave between 83,000 and 104,000 cells
-over the whole range, so no depth comes near the estimate of 50,000, and 3 is
-the least depth that keeps the full rate (2 slots sustain 691 points per 1000
-cycles). Each stage added between the issue register and E1 lengthens the
-slot lifetime by one cycle. Beyond 27 cycles three slots no longer sustain
-the full rate, and the depth must then be raised to 4 (see the run record
-Point buffer depth).
+sustain one point per cycle, and 2 slots sustain 691 points per 1000 cycles.
+The accepted range of ``POINT_BUFFER_PATCHES`` is 2 to 8, and it is set
+to 3. The first synthesis gave between 83,000 and 104,000 cells over the
+whole range, so no depth comes near the estimate of 50,000. Each stage added
+between the issue register and E1 lengthens the slot lifetime by one cycle.
+Beyond 27 cycles three slots no longer sustain the full rate, and the depth
+must then be raised to 4 (see the run record Point buffer depth).
 
 Configuration banks
 ~~~~~~~~~~~~~~~~~~~
@@ -277,7 +278,7 @@ Floating point
 ~~~~~~~~~~~~~~
 
 All floating-point values are IEEE 754 binary32 (FP32). These rules hold for
-every FP32 operation of the block:
+all FP32 operations of the block:
 
 * An input with a zero exponent field is flushed to zero of the same sign
   before use.
@@ -356,8 +357,8 @@ i = f[22:15] and the offset T = f[14:0]. On interval i the function
 with c0 = C0 x 2^-30, c1 = C1 x 2^-22 and c2 = C2 x 2^-14. The coefficient
 entry of interval i holds C0[29:0] in bits 29:0, C1[22:0] in bits 52:30 and
 C2[14:0] in bits 67:53. Coefficient SRAM ``u_coef0`` holds bits 33:0 and
-``u_coef1`` bits 67:34. The evaluation uses truncated products, and every
-operation is on unsigned integers of the stated width.
+``u_coef1`` bits 67:34. The evaluation uses truncated products, and all
+operations are on unsigned integers of the stated width.
 
 .. list-table::
    :header-rows: 1
@@ -457,8 +458,8 @@ rather than by a true minimax fit, and then shifts C0 to centre the worst
 errors of the interval. The method follows the section on error analysis
 (3.1) of the reference on faithfully rounded floating-point division by
 polynomial approximation, with degree 2 and 256 intervals. The model's
-exhaustive run over all 2^23 fractions confirms that every result is faithful
-(see the run record Reciprocal check).
+exhaustive run over all 2^23 - 1 nonzero fractions, with the zero fraction on
+its exact path, found every result faithful (run record Reciprocal check).
 
 Projection
 ~~~~~~~~~~
@@ -611,7 +612,7 @@ Memories
      - records, by patch ID
 
 All are single-port macros of the ASAP7 platform with a typical-only Liberty
-view, so every timing figure that involves them is an estimate. The platform
+view, so timing figures that involve them are estimates. The platform
 ships no behavioural model of fakeram7_64x256, and the project keeps its own.
 The SRAMs' clocks are not gated, and each SRAM draws about 2.8 mW at 1.0 GHz
 according to its Liberty.
@@ -619,8 +620,9 @@ according to its Liberty.
 Modes
 -----
 
-The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
-10 ns and ``scan_en`` is held at 1 by case analysis.
+The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is
+held at 1 by case analysis and both clocks run at their shift period (see
+Clocks and resets).
 
 Scan chains
 ~~~~~~~~~~~
@@ -697,14 +699,13 @@ The standard-cell grid uses M1 and M2 rails and M9 straps 1.2 um wide at a
 SRAMs, because M8 straps over the rows block the rail stacks beside them. M5
 straps over each SRAM pick up its M4 supply pins and join M8, and M8 joins M9.
 The M5-to-M8 stacks carry four rows of cuts, so that their M6 pads stay within
-the 640 nm height that M6 allows. Signals route on M2 to M7. The static drop
-limit is 3% per rail.
+the 640 nm height that M6 allows. Signals route on M2 to M7.
 
-The static drop analysis feeds each rail over every M9 pin shape, an ideal
-feed, because the bump positions above the block are not known yet. It takes
-each SRAM's power from its Liberty (see Memories). That figure is above the
-2 mW per SRAM named for the drop analysis, so the SRAMs' share of the drop is,
-if anything, overstated.
+The static drop limit is 3% per rail, with 2 mW for each SRAM. The analysis
+feeds each rail over every M9 pin shape, an ideal feed, because the bump
+positions above the block are not known yet. It takes each SRAM's power from
+its Liberty (see Memories), which is above 2 mW, so the SRAMs' share of the
+drop is, if anything, overstated.
 
 ``clk`` has one tree from its south-edge pin. The SRAM clock pins are taken
 off the tree builder's sinks and connected to the register tree afterwards.
@@ -717,9 +718,9 @@ their wire.
 
 Flops and clock buffers start in LVT, and SLVT may replace at most 32% of the
 cells. No data net drives more than 24 loads. The ``scan_en`` tree is the
-only exception. Clock nets are held to the same 24 loads: the tree stage
-splits any clock buffer that drives more, with a second buffer of the same
-size beside it, and stops if one is left over.
+only exception. Clock nets are held to the same 24 loads. The tree stage
+splits any clock buffer that drives more by placing a second buffer of the
+same size beside it, and stops if one is left over.
 
 Timing closure
 --------------
@@ -727,8 +728,8 @@ Timing closure
 Timing is repaired at both corners after the clock tree and again at global
 route, with a 25% margin on slew and capacitance and 10 ps on hold. The
 margins are this wide because extraction read up to 22% more slew than the
-placement estimate, and routing took about 9 ps of hold at FF (Route 2 kept
-0.7 ps of its 10 ps).
+placement estimate, and routing took about 9 ps of hold at FF (in the run
+record Route 2, 0.7 ps of the 10 ps was left).
 
 The routed database then goes through an ECO stage before fill and GDS. The
 ECO extracts the routed database as sign-off does, times the ``func`` and
@@ -753,14 +754,16 @@ extracted parasitics with these margins.
      - hold inside a block reads 4 to 6 ps worse in flat timing at the top
        than in the block alone
 
-The ECO legalizes only new and changed cells. Once it has changed anything,
-it takes out every signal wire and routes the die again from the global
-route's guides, which it has updated for the changed nets, as the main route
-does. Rerouting only the changed nets, with every other wire kept, stopped
-on DRT-1231 (a pin without access points) at scan pins of untouched flops in
-both runs that tried it (run records Closure 1 and Closure 2), and the
-router kept about 740 M1 and M2 spacing markers from one pass to the next.
-The full route costs about as long as the main route. When the router
-stops on DRT-1231 all the same, the ECO routes the named pin's net anew and
-routes again, three times at most. With nothing to change the router's
-wires stand.
+The ECO legalizes only new and changed cells. If it has changed nothing, the
+router's wires stand. Once it has changed anything, it takes out every signal
+wire and routes the die again from the global route's guides, which it has
+updated for the changed nets, as the main route does. This takes about as
+long as the main route.
+
+The whole die is routed again because rerouting only the changed nets, with
+the other wires kept, stopped on DRT-1231 (a pin without access points) at
+scan pins of untouched flops in both runs that tried it (run records
+Closure 1 and Closure 2), and the router kept about 740 M1 and M2 spacing
+markers from one pass to the next. When the router stops on DRT-1231 all the
+same, the ECO routes the named pin's net anew and routes again, three times
+at most.
