@@ -251,20 +251,42 @@ run wrote ``runs/signoff.csv`` (committed).
      - 98.8% / 96.8%, 100%
      - 98.8% / 96.8%, 100%
 
+Views and release run on this database
+--------------------------------------
+
+Later, with ``signoff/pending`` empty (commit e9a825d, whose changes after
+8749976 touch only records, the specification, a Makefile comment and the
+pending list), the clone ran ``make views`` and ``make own-checks`` on this final
+database and then ``signoff run signoff/azolla_pcu.toml --release -j 8 --out
+build/signoff/release``. Every view was written, read back and failed on its
+broken copy, and every own script passed. The release run took 14 minutes.
+
+::
+
+  PASS  slack        42 of 42 items passed, 186 s
+  PASS  routing      6 of 6 items passed, 584 s
+  PASS  clocks       16 of 16 items passed, 688 s
+  PASS  drc          3 of 3 items passed, 770 s
+  SIGNOFF PASS azolla_pcu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock is not applicable in the clone, which has no locked limits beside
+it to compare. The stages of this database ran at two commits (7924329 to
+detailed routing, 8749976 from the ECO on), so it is not the single clean
+``make signoff`` that a release needs, and no release was cut from it.
+
 Not run or not judged
 ---------------------
 
-- The block is not signed off by this run, since its verdict is FAIL on the
-  three pending rows. A ``make signoff`` with the rows removed has not run.
+- The full sign-off run's verdict is FAIL on the three pending rows. The
+  release run above, with the rows removed, passes.
 - ``make signoff`` went on to the views after the sign-off run, and the
-  session stopped before the views and ``make signoff``'s own pass of the
-  scripts finished, so no view of this database is checked.
+  run stopped before they finished. The views were built and checked later
+  (above).
 - ``make own-checks`` ran by hand beside the sign-off run on the final
   database and passed every script: SLVT 7.26% of cells, data nets 24 loads
   at most (``net9988``), clk tree 23 at most, every port register within
   30 ps of its clock's mean at SS and FF, patch latency 28 and record
   latency 5 cycles on the final netlist, all 32 chains shift, and reset
   simulation on netlist and RTL.
-- ``signoff run --release`` did not run on this database.
 - The clock-pin slew estimate above is from an OpenSTA session; sign-off's
   figure is 48.2 ps.
