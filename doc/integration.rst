@@ -10,12 +10,10 @@ abstract, the netlist, Liberty models at SS and FF, SPEF, the SDC of the
 ``func`` and ``shift`` modes and the run records. The Azolla-PCU interface
 specification gives what the ports do, cycle by cycle.
 
-The block is not signed off. The figures below come from Closure 1, the run
-made from commit c2fd94c, and each table names its run and the script or
-report that gives it. The route stages of Closure 1 ran at commit aa6f64a.
-Its post-route ECO stage did not finish, so the final database is the
-router's own, with fill, and it misses hold at FF on four scan-input
-endpoints (run record Closure 1).
+The block is signed off, and release 1.0 ships the views of its database.
+The figures below come from Closure 3, one ``make signoff`` on a clean
+checkout at commit 6369bf3, and each table names its run and the script or
+report that gives it.
 
 Views
 -----
@@ -41,10 +39,10 @@ database and checks each one. Note these points when you read them:
   edge through a clock gate whose enable is held high. ``make views`` writes
   a copy without that condition on the gates' arc into
   ``build/views/work``, which you need for shift timing.
-* Closure 1's sign-off run passed DRC, LVS and the routing check on this
-  GDS and database. It failed hold at FF and TT, the clock-pin slew at TT on
-  four record-port registers and the fanout limit on one clock leaf, as the
-  run record Closure 1 lists.
+* The two SPEF files hold the same parasitics, because the kit has one set
+  of extraction rules. Only the cell delays differ between the corners.
+* Closure 3's sign-off run passed every check on this GDS and database,
+  DRC, LVS, the routing check, setup, hold, slew and fanout included.
 
 Pins
 ----
@@ -56,7 +54,7 @@ die's south-west corner (y on the west and east edges, x on the north and
 south edges). The bits of a bus are ordered by placement, not by index, so
 take each pin's position from the LEF.
 
-.. list-table:: Signal pins by edge (Closure 1, ``scripts/pin_map.py``)
+.. list-table:: Signal pins by edge (Closure 3, ``scripts/pin_map.py``)
    :header-rows: 1
 
    * - edge
@@ -113,7 +111,7 @@ take each pin's position from the LEF.
      - M5
      - 114.06
 
-.. list-table:: Pin shapes and least pitch (Closure 1, ``scripts/pin_map.py``)
+.. list-table:: Pin shapes and least pitch (Closure 3, ``scripts/pin_map.py``)
    :header-rows: 1
 
    * - layer
@@ -150,7 +148,7 @@ that run the height of the core, and the two nets alternate 3.6 um apart.
 You connect to them from above or by continuing the straps in your own grid
 at the same pitch and offset.
 
-.. list-table:: Supply pins (Closure 1, ``scripts/pin_map.py``)
+.. list-table:: Supply pins (Closure 3, ``scripts/pin_map.py``)
    :header-rows: 1
 
    * - net
@@ -197,7 +195,7 @@ prints these figures. To balance the block against its neighbours, make a
 clock edge reach the neighbours' port registers when it reaches the block's
 registers, that is, one mean arrival after it reaches the block's clock pin.
 
-.. list-table:: Clock arrival at the registers (Closure 1, 6_final.spef, ``scripts/check_port_skew.tcl``)
+.. list-table:: Clock arrival (Closure 3, ``scripts/check_port_skew.tcl``)
    :header-rows: 1
 
    * - clock
@@ -210,31 +208,31 @@ registers, that is, one mean arrival after it reaches the block's clock pin.
    * - ``clk``
      - SS
      - 11,307
-     - 289.0
-     - 332.1
-     - 375.9
-     - 311.9 to 353.9
+     - 289.2
+     - 332.0
+     - 375.5
+     - 313.2 to 353.0
    * - ``clk``
      - FF
      - 11,307
-     - 173.7
+     - 173.8
      - 200.0
-     - 223.9
-     - 189.0 to 211.4
+     - 223.8
+     - 190.0 to 212.7
    * - ``ring_clk``
      - SS
      - 376
-     - 119.6
+     - 119.8
      - 122.4
-     - 129.2
-     - 119.6 to 129.2
+     - 129.1
+     - 119.8 to 129.1
    * - ``ring_clk``
      - FF
      - 376
-     - 70.5
+     - 70.7
      - 72.8
-     - 77.0
-     - 70.5 to 77.0
+     - 76.8
+     - 70.7 to 76.8
 
 The Liberty models also carry a range for each clock pin
 (``min_clock_tree_path`` and ``max_clock_tree_path``). Balance against the
@@ -248,11 +246,12 @@ may use. It counts from the clock edge at the mean arrival of the table
 above, which is the mean over every register of that clock, the SRAMs left
 out. The hand-off SDC writes in the arrival at the register nearest that
 mean, derated late for maximum delays and early for minimum delays (at SS
-for ``clk`` in Closure 1, 355.4 and 308.9 ps around a mean of 332.1 ps). The block's
-port registers lie within 30 ps of that mean. An input budget runs from
-that edge to the data at the block's pin, and an output budget runs from
-the block's pin to your capturing register, setup included. Every minimum
-delay is 0, so data at an input pin must not change before that edge.
+for ``clk`` in Closure 3, 354.9 and 309.2 ps around a mean of 332.0 ps). The
+block's port registers lie within 30 ps of that mean. An input budget runs
+from that edge to the data at the block's pin, and an output budget runs
+from the block's pin to your capturing register, setup included. Every
+minimum delay is 0, so data at an input pin must not change before that
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -323,9 +322,9 @@ The copies and the ring master form one ring, each node's ``ring_out_*``
 wired to the next node's ``ring_in_*``. A node registers every packet once
 and forwards it. A packet belongs to a node when ``addr[15:13]`` equals its
 ``ring_node_id``, so the registers of copy n lie at the ring address
-n x 0x2000 plus their local address. You find the register map, the status
-word and the order of writes in the Azolla-PCU interface specification
-(Register ring, tables Register map and Status word).
+n x 0x2000 plus their local address. You will find the register map, the
+status word and the order of writes in the Azolla-PCU interface
+specification (Register ring, tables Register map and Status word).
 
 Bring each copy up in this order:
 
@@ -420,7 +419,7 @@ bit comes out inverted from a chain of odd length. The flow stitches the
 chains by placement and writes their order to ``scan_chains.txt`` in its
 results folder, so the lengths change with each layout run.
 
-.. list-table:: Scan chains (Closure 1, ``scan_chains.txt``)
+.. list-table:: Scan chains (Closure 3, ``scan_chains.txt``)
    :header-rows: 1
 
    * - chains
@@ -440,8 +439,8 @@ results folder, so the lengths change with each layout run.
      - clk
      - 365, output inverted
 
-``scripts/scan_shift.py`` shifts a pattern through every chain of Closure 1's
-netlist, and all 32 passed with no error.
+``scripts/scan_shift.py`` shifts a pattern through every chain of
+Closure 3's netlist, and all 32 passed with no error.
 
 Power and IR drop
 -----------------
@@ -454,7 +453,7 @@ stream in at one point per cycle, and the record port serves 663 reads. The
 figure is the average over the measurement window at full traffic, from
 4,350 to 6,349 ns.
 
-.. list-table:: Power on the workload window (Closure 1, sign-off power report)
+.. list-table:: Power on the workload window (Closure 3, sign-off power report)
    :header-rows: 1
 
    * - part
@@ -485,7 +484,7 @@ figure therefore shows the drop inside the block from its pins. Your grid's
 drop up to the M9 pins adds to it, and the two levels must share the drop
 budget.
 
-.. list-table:: Static IR drop (Closure 1, sign-off ir report)
+.. list-table:: Static IR drop (Closure 3, sign-off ir report)
    :header-rows: 1
 
    * - rail
@@ -497,8 +496,8 @@ budget.
      - clock buffer ``clkbuf_0_u_project.gclk_r1``, (61.40, 95.85) um
      - 3%
    * - ``VSS``
-     - 0.50% (3.48 mV)
-     - clock buffer of ``u_batch1``, (144.61, 124.74) um
+     - 0.50% (3.49 mV)
+     - clock buffer ``clkbuf_4_10_0_clk_regs``, (70.96, 147.42) um
      - 3%
 
 Estimates

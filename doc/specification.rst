@@ -219,7 +219,7 @@ You can write a larger value through the ring, for example to absorb bursts in
 a mode where the scheduler's timer is longer, at the cost of the latency
 bound. Note that once points pass through the queue SRAM, its single port is
 busy in nearly every cycle, and the issue stage can then wait a few cycles for
-a prefetched word. In Closure 1's sign-off run, the bench's ``test=pause``
+a prefetched word. In Closure 3's sign-off run, the bench's ``test=pause``
 run saw patch latencies up to 79 cycles over 231 patches under limits raised
 as far as 40, where the rule above gives 72 for a limit of 40. At the reset
 value points do not pass through the SRAM, and the rule is exact.

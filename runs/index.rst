@@ -235,3 +235,58 @@ the figure.
      - 12,924
      - 57.6%
      - Closure 2
+   * - closure 3, global route
+     - 6369bf3
+     - global route
+     - +0.6
+     - 0
+     - +7.3 (SS +24.1)
+     - 0
+     -
+     - 12,920
+     - 57.6%
+     - Closure 3
+   * - closure 3, detailed route
+     - 6369bf3
+     - detailed route
+     - +26.8 (extracted)
+     - 0
+     - -0.4 (1 endpoint, extracted)
+     -
+     - 0
+     - 12,920
+     - 57.6%
+     - Closure 3
+   * - closure 3, ECO
+     - 6369bf3
+     - ECO, the die routed again from its guides
+     - +26.5 (extracted)
+     - 0
+     - +2.5 (extracted)
+     -
+     - 0
+     -
+     -
+     - Closure 3
+   * - closure 3, sign-off
+     - 6369bf3
+     - full sign-off run with ``--record`` on the ECO's database
+     - +26.5
+     - 0
+     - +2.5 (TT +10.9, SS +14.0)
+     - 0
+     - 0, deck 0
+     - 12,924
+     - 57.6%
+     - Closure 3
+   * - closure 3, release
+     - 6369bf3
+     - ``--release`` run on the same database
+     - +26.5
+     - 0
+     - +2.5 (TT +10.9, SS +14.0)
+     - 0
+     - 0, deck 0
+     - 12,924
+     - 57.6%
+     - Closure 3
