@@ -11,7 +11,9 @@ FLOW_WORK  = $(CURDIR)/build/flow
 # DONT_USE_CELLS outright, so only the command line can add to it.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Run the flow's stages one at a time: its makefile is not safe in parallel,
+# and 'make ci' runs its other checks beside it
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_THREADS) \
@@ -66,7 +68,7 @@ SIGNOFF_CONFIG = signoff/azolla_pcu.toml
 PLACED_DB      = $(FLOW_WORK)/results/asap7/azolla_pcu/base/3_place.odb
 GLOBAL_DB      = $(FLOW_WORK)/results/asap7/azolla_pcu/base/3_3_place_gp.odb
 
-.PHONY: model unit function global-place early floorplan-check picture ci
+.PHONY: model unit function global-place early floorplan-check picture ci ci-targets
 
 model:
 	python3 model/fp32.py
@@ -94,7 +96,13 @@ floorplan-check: global-place
 picture: place
 	openroad -python -exit -no_init scripts/layout_picture.py $(PLACED_DB) build/placed.png 600
 
-ci: model unit function early floorplan-check
+# Run the checks beside the flow, and skip the flow's metric reports, which
+# write no database. Each check keeps its output together.
+ci:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target \
+		SKIP_REPORT_METRICS=1 ci-targets
+
+ci-targets: model unit function early floorplan-check
 
 # ---------------------------------------------------------------------------
 # Own sign-off scripts: what the signoff command does not measure
@@ -214,8 +222,8 @@ views:
 
 # ---------------------------------------------------------------------------
 # Sign-off: the whole block from a clean checkout, then the command and the
-# project's own scripts. Takes about four and a half hours on 8 threads,
-# two of them in detailed routing, once by the router and once by the ECO.
+# project's own scripts. Took 6 h 15 min on 8 threads in Closure 3, about
+# four hours of it in detailed routing, once by the router and once by the ECO.
 # ---------------------------------------------------------------------------
 
 .PHONY: signoff
