@@ -98,7 +98,8 @@ against the specification:
 
 Release 1.0 is commit 6369bf3. The commits after it add the records and
 documents of its run and change no design, constraint, flow or sign-off
-file. It contains the RTL, the testbench and
+file. Commit 57ca1e8 changes only how `make ci` schedules its checks and
+runs the flow's stages one at a time (`-j 1`), in the same order as before. It contains the RTL, the testbench and
 model, the constraints of the `func` and `shift` modes, the flow with its
 ECO stage, the sign-off configuration and the run records. The integration
 notes say how to place, time, connect and bring up the macro.
@@ -136,12 +137,19 @@ command, which is the project's sign-off.
 make ci
 ```
 
-It runs the model checks (including the exhaustive reciprocal check and its
-self-test), the unit tests, the `signoff` lock, design, bench, coverage and
-mutant checks, the flow through global placement, where the scan chains are
-stitched, `signoff run --early` on the globally placed database, and the
-floorplan and scan check on it. On the last landing it took 16 minutes
-(958 s) on a clean clone with an empty HOME, at commit e9a825d.
+It runs the flow through global placement, where the scan chains are
+stitched, then `signoff run --early` on the globally placed database and the
+floorplan and scan check on it. Beside the flow it runs the model checks
+(including the exhaustive reciprocal check and its self-test), the unit
+tests, and the `signoff` lock, design, bench, coverage and mutant checks.
+It skips the flow's metric reports (`SKIP_REPORT_METRICS=1`), which write no
+database: each stage's database has the same checksum in the flow's log as
+without them.
+
+On a clean clone with an empty HOME at commit 57ca1e8, `make ci` took
+19.5 minutes (1,170 s). On the last landing, at commit 12bd9be, which ran the
+same checks one after another with the metric reports, CI took 25 minutes
+(1,521 s).
 
 ## Building
 
