@@ -96,13 +96,15 @@ against the specification:
 
 ## Release 1.0
 
-Release 1.0 is commit 6369bf3. The commits after it add the records and
-documents of its run and change no design, constraint, flow or sign-off
-file. Commit 57ca1e8 changes only how `make ci` schedules its checks and
-runs the flow's stages one at a time (`-j 1`), in the same order as before. It contains the RTL, the testbench and
+Release 1.0 is commit 6369bf3. It contains the RTL, the testbench and
 model, the constraints of the `func` and `shift` modes, the flow with its
 ECO stage, the sign-off configuration and the run records. The integration
 notes say how to place, time, connect and bring up the macro.
+
+The commits after 6369bf3 add the records and documents of its run and
+change no design, constraint, flow or sign-off file. Commit 57ca1e8 changes
+only how `make ci` schedules its checks, and makes the Makefile run the
+flow's stages one at a time (`-j 1`) in the same order as before.
 
 The views are built, not committed. To build them, run `make final` and
 then `make views` (or `make signoff`, which runs both). `make views` writes
@@ -146,10 +148,11 @@ It skips the flow's metric reports (`SKIP_REPORT_METRICS=1`), which write no
 database: each stage's database has the same checksum in the flow's log as
 without them.
 
-On a clean clone with an empty HOME at commit 57ca1e8, `make ci` took
-19.5 minutes (1,170 s). On the last landing, at commit 12bd9be, which ran the
-same checks one after another with the metric reports, CI took 25 minutes
-(1,521 s).
+On the last landing, at commit 1d30d0d, CI took 20 minutes (1,215 s). The
+flow through global placement takes about 16 minutes of it (synthesis 6,
+global placement 6) and `signoff run --early` about 2. The landing before,
+at commit 12bd9be, ran the same checks one after another with the metric
+reports and took 25 minutes (1,521 s).
 
 ## Building
 
