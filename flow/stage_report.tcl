@@ -162,3 +162,27 @@ proc report_worst_paths {stage count} {
     }
   }
 }
+
+# Sum the hold shortfall against a margin at the fast corner by the kind of
+# endpoint: SRAM inputs, scan inputs and other data inputs
+proc report_hold_shortfall {stage margin} {
+  set counts [dict create sram 0 scan 0 data 0]
+  set shortfall [dict create sram 0.0 scan 0.0 data 0.0]
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path_end endpoint]
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set kind sram
+    } elseif {[get_property $pin lib_pin_name] eq "SI"} {
+      set kind scan
+    } else {
+      set kind data
+    }
+    dict incr counts $kind
+    dict set shortfall $kind [expr {[dict get $shortfall $kind] + $margin - [get_property $path_end slack]}]
+  }
+  puts "$stage: hold shortfall at FF against a $margin ps margin"
+  foreach kind {sram scan data} {
+    puts [format "  %-5s %6d pins %8.1f ns" $kind [dict get $counts $kind] [expr {[dict get $shortfall $kind] / 1000.0}]]
+  }
+}
