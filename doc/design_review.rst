@@ -187,3 +187,86 @@ Second reading
        meets at most one write. Collisions count in the measured record
        latency.
      - ``test=record_collide``, goal ``bench_max_record_latency_cycles``
+
+SRAM clock offset
+-----------------
+
+The SRAM clock offset (specification, SRAM clock offset) changes the clocking
+plan, so it was reviewed before its first global route by a reviewer who had
+not written it. The reviewer timed its first script on the tree-stage
+database of release 1.0 with the hold cells taken out, and release 1.0's
+routed database in both modes at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - C1
+     - high
+     - The climb stopped at the first stage that did not pay. The SRAMs got
+       0 to 53 ps of offset at FF against the 55 to 121 ps they needed, and
+       the SRAM inputs' shortfall fell only from 59.5 to 52.1 ns.
+     - The climb goes on to the root and records every stage. Each SRAM
+       takes the lowest stage at which its inputs have their hold.
+     - Run record Hold 2 (tree stage)
+   * - C2
+     - medium
+     - Within a round each SRAM was timed after others had moved, with
+       stale parasitics, so gains of 5.9 ps (batch1) and 4.6 ps (coef0) were
+       undone.
+     - Every SRAM moves, the parasitics are estimated once, and every SRAM
+       is timed. The chosen stages are timed again together.
+     - Run record Hold 2 (tree stage log)
+   * - C3
+     - medium
+     - The SRAM's clock-to-output is the same at every corner, while the
+       capturing clock is slower at SS, so read hold binds at SS. A bound
+       judged at FF alone would allow 155 ps of offset and leave -68 ps of
+       read hold at SS on coef0.
+     - Both bounds are taken at the worse corner, as the script already did,
+       and the specification says so.
+     - Run record Hold 2 (read hold column, worse corner)
+   * - C4
+     - low
+     - The stated SS/FF ratio of 1.6 failed where the SRAM's wire grew with
+       the move: queue_header gave 16.7 ps of input setup at SS for 3.0 ps of
+       hold at FF.
+     - The bounds are measured slacks, and no ratio is used.
+     - Specification, SRAM clock offset
+   * - C5
+     - medium
+     - The specification quoted offsets and slacks from a superseded trial.
+     - The specification gives the rule, and the run record gives the
+       figures of the run.
+     - Run record Hold 2
+   * - C6
+     - low
+     - Routed SRAM clock wires were 4 to 32 ps faster at FF than estimated
+       (batch3 84.1 against 51.9 ps), so the SRAMs clock earlier after
+       routing and use up input setup and read hold at SS after the bounds
+       were judged.
+     - The global route stage times every SRAM again, and sign-off times
+       them on the extracted database.
+     - Run record Hold 2 (global route)
+   * - C7
+     - low
+     - Five SRAM buffers on one upper tree net moved the port registers
+       below it up to 2.7 ps later, west from +22.6 to +25.3 ps.
+     - The tap buffer is placed beside the tap net's load nearest the SRAM,
+       and a pin buffer beside the SRAM drives its clock pin, so a tree net
+       carries only a short stub.
+     - Run record Hold 2 (port registers at the tree stage)
+
+These cases held: setup into every SRAM at SS (290 ps and more after the
+move), read setup at SS (it gains with the offset), the record read path into
+the east port registers (``rec_rsp_data``, 379 ps of setup at SS and at least
+262 ps of hold at FF), the shift mode (the same SRAM margins as ``func``), and
+the fanout limit on the upper tree nets (2 to 7 loads). No path runs from an
+SRAM output to a port or from a port to an SRAM input. Sign-off's clock slew
+limit does not cover macro clock pins, and the SRAM clock pins read up to
+169 ps of slew at SS after the move, below the SRAM's 227 ps limit.

@@ -665,6 +665,24 @@ both of its ends lie near the scan pins on the south edge. The order changes
 with each placement, and the flow writes it to ``scan_chains.txt`` in its
 results folder.
 
+Both sign-off modes hold ``scan_en`` constant. Its tree is timed apart by
+``scripts/check_scan_enable.tcl`` on the final database with extracted
+parasitics at SS and FF, in the shift constraints with the case analysis on
+``scan_en`` lifted. The tester drives ``scan_en`` like every other port in
+shift. It can change at any time from a rising clock edge to 5 ns after it,
+counted from the mean clock arrival at the registers. It must then reach every
+SE pin of a scan flop and the test enable of every clock gate before the next
+rising edge at that pin, 10 ns later, less the pin's setup time and the 30 ps
+setup uncertainty. It must also not arrive before the pin's hold time and the
+8 ps hold uncertainty have passed after the same edge. With a setup time of
+about 55 ps at SS, the tree can take about 4.9 ns from the port to a pin, less
+the time by which that pin's clock arrives ahead of the mean. The same bound
+covers the change from shift to capture. The tester lowers ``scan_en`` within
+half a period of the last shift edge, and the capture pulse must come on the
+same clock no sooner than one shift period (10 ns) after that edge, and
+``scan_en`` must stay low until the capture edge has passed. A capture pulse
+closer to the last shift edge is not covered, and needs a bound of its own.
+
 Floorplan
 ---------
 
@@ -708,13 +726,73 @@ its Liberty (see Memories), which is above 2 mW, so the SRAMs' share of the
 drop is, if anything, overstated.
 
 ``clk`` has one tree from its south-edge pin. The SRAM clock pins are taken
-off the tree builder's sinks and connected to the register tree afterwards.
+off the tree builder's sinks and connected to the register tree afterwards,
+each SRAM early by the hold that its inputs need (see SRAM clock offset).
 Registers at ports on all four edges arrive within 30 ps of their mean. The
 tree stage delays a port register that arrives more than 20 ps early at SS
 with a BUFx2 in front of its clock pin. Port registers more than 25 ps late
 get a buffer of their own, a copy of the buffer two stages above them and
 beside it, so that they skip their leaf stage and no other branch carries
 their wire.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+Every SRAM input needs 50 ps of hold and 50 ps of setup, and a read gives
+its data 218 ps after the clock (typical Liberty, taken at every corner with
+the 10% derate of the constraints). The registers that launch into an SRAM
+sit close to it, so their shortest paths are a clock-to-output and a short
+wire. With the SRAM clocked like those registers, its inputs miss hold at FF
+by 40 to 105 ps before repair, which took about five hold buffers a pin over
+its 874 input pins. Setup into the SRAM and its read paths have room to
+spare, so the SRAM is clocked early instead.
+
+.. list-table:: SRAM paths before the offset, at the tree stage (ps)
+   :header-rows: 1
+
+   * - path
+     - corner
+     - worst slack over the eight SRAMs
+   * - register to SRAM input, setup
+     - SS
+     - 311 to 703
+   * - register to SRAM input, hold
+     - FF
+     - -105 to -37
+   * - SRAM read to register, setup
+     - SS
+     - 367 to 593
+   * - SRAM read to register, hold
+     - FF
+     - 196 to 339
+
+The offset of each SRAM is the hold that its inputs lack at FF, plus 15 ps:
+the 10 ps hold margin of the repair after the tree, and 5 ps for the SRAM's
+own clock wire, which is long. The SRAM's clock-to-output is the same at
+every corner, so clocking the SRAM early by e costs e of read hold at FF and
+about 1.6e at SS, where the tree is slower, and costs input setup at SS by
+the tree's own ratio, which depends on the wires. The offset is therefore
+bounded by measured slacks rather than by a ratio: at least 150 ps of input
+setup slack must stay at the worse corner, which covers the setup repair's
+usual moves and the growth from placement to extraction, and at least 30 ps
+of read hold slack at the worse corner, three times the hold margin. Routed
+clock wires came out faster than the placement estimate, so the SRAMs clock
+somewhat earlier after routing, and both bounds are timed again at global
+route, where the stage log lists each SRAM.
+
+The tree stage builds the offset from the tree itself. Each SRAM first
+hangs on its own buffer beside the leaf buffer nearest its clock pin. The
+stage then moves every SRAM's buffer up the tree one stage a round, onto the
+input net of the buffer above, and times every SRAM after each round. The
+climb goes on to the root, or until a bound breaks, because the gain of a
+stage is not monotonic: a higher net can lie farther from the SRAM. The
+buffer is placed beside the load of its tap net nearest the SRAM, so the tap
+net carries only a short stub and the long wire stays on the SRAM's own net.
+A long stub on a trunk net delayed the registers below it by up to 120 ps.
+Each SRAM then takes the lowest stage at which its inputs have their hold
+within both bounds, or else the stage with the most input hold. A net at the
+fanout limit of 24 takes no SRAM. The tree stage log lists every stage's
+figures and the choice.
 
 Flops and clock buffers start in LVT, and SLVT may replace at most 32% of the
 cells. No data net drives more than 24 loads. The ``scan_en`` tree is the

@@ -60,3 +60,5 @@ if {[dict size $::sram_clock_nets] != 8} {
 # routed on M4 to M7. The platform's clock estimate of 51 ohm/um is more than
 # twice that, and it would make the tree deeper than the routed one needs.
 set_wire_rc -clock -layer M5
+
+source $::env(FLOW_DIR)/repair.tcl

@@ -47,11 +47,12 @@ while {[llength $pending]} {
 }
 puts "Clock tree: [llength $leaves] leaf buffers on the ungated clk tree"
 
-# Hang each SRAM on a buffer of its own beside the leaf buffer nearest its
-# clock pin. The new buffer shares the leaf buffer's input net, so the SRAM
-# gets the registers' clock plus the wire out to its pin. The buffer stays
-# beside the leaf buffer, so that neither that wire nor the SRAM's 25 fF
-# clock pin loads the branch above.
+# Hang each SRAM on two buffers of its own: a tap buffer beside the leaf
+# buffer nearest its clock pin, on the leaf buffer's input net, and a pin
+# buffer just outside the SRAM beside its clock pin. The tap buffer keeps the
+# long wire to the SRAM off the tree's nets, and the pin buffer keeps the
+# SRAM's 25 fF clock pin off the end of that wire, which halves its delay.
+# sram_clock.tcl then moves the tap buffer up the tree to clock the SRAM early.
 dict for {sram_name net_name} $::sram_clock_nets {
   if {$net_name ne "clk"} {
     utl::error FLW 933 "$sram_name is clocked from $net_name, not from clk"
@@ -69,8 +70,18 @@ dict for {sram_name net_name} $::sram_clock_nets {
     }
   }
   set wrapper [lindex [split $sram_name .] end-1]
-  add_clock_buffer [[$nearest getMaster] getName] [[$nearest findITerm A] getNet] [list $clock_pin] \
-    [$nearest getLocation] clkbuf_sram_$wrapper clknet_sram_$wrapper
+  set master [[$nearest getMaster] getName]
+  add_clock_buffer $master [[$nearest findITerm A] getNet] [list $clock_pin] \
+    [$nearest getLocation] clkbuf_sram_tap_$wrapper clknet_sram_tap_$wrapper
+  set box [$sram getBBox]
+  set clearance [expr {3 * $micron}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set site [list [expr {[$box xMin] - $clearance}] $pin_y]
+  } else {
+    set site [list [expr {[$box xMax] + $clearance}] $pin_y]
+  }
+  add_clock_buffer $master [$block findNet clknet_sram_tap_$wrapper] [list $clock_pin] \
+    $site clkbuf_sram_$wrapper clknet_sram_$wrapper
   puts [format "Clock tree: %s hung beside %s, %.1f um away" $sram_name [$nearest getName] [expr {double($best) / $micron}]]
 }
 
@@ -155,6 +166,7 @@ puts "Clock tree: $split clock buffers split at the fanout limit of $fanout_limi
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/sram_clock.tcl
 
 # Pull port registers that arrive far from their clock's mean at the slow
 # corner back toward it, leaving room within the 30 ps limit for routing.
@@ -249,6 +261,7 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 report_stage "Clock tree, before repair"
 report_clock_arrival "Clock tree, before repair"
+report_hold_shortfall "Clock tree, before repair" $::env(HOLD_SLACK_MARGIN)
 
 # Repair slew and capacitance with a 25% margin, because extraction read
 # up to 22% more slew than the placement estimate on long scan-out wires

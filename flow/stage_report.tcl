@@ -186,3 +186,40 @@ proc report_hold_shortfall {stage margin} {
     puts [format "  %-5s %6d pins %8.1f ns" $kind [dict get $counts $kind] [expr {[dict get $shortfall $kind] / 1000.0}]]
   }
 }
+
+# Measure an SRAM's clock arrival at both corners, and the worst setup and
+# hold slack over both corners at its inputs and on its read paths
+proc sram_figures {sram_name} {
+  set sram [[ord::get_db_block] findInst $sram_name]
+  set clock_pin [sta::find_pin "$sram_name/clk"]
+  set figures [dict create \
+    clock_ss [clock_pin_arrival $clock_pin slow] clock_ff [clock_pin_arrival $clock_pin fast] \
+    input_setup 1e9 input_hold 1e9 read_setup 1e9 read_hold 1e9]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    set name [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name eq "clk"} {
+      continue
+    }
+    set pin [sta::find_pin "$sram_name/$name"]
+    set prefix [expr {[$iterm isInputSignal] ? "input" : "read"}]
+    dict set figures ${prefix}_setup [expr {min([dict get $figures ${prefix}_setup], [get_property $pin slack_max])}]
+    dict set figures ${prefix}_hold [expr {min([dict get $figures ${prefix}_hold], [get_property $pin slack_min])}]
+  }
+  return $figures
+}
+
+proc report_sram_figures {title} {
+  puts "$title (ps)"
+  puts [format "  %-34s %8s %8s %11s %10s %10s %9s" SRAM "clock SS" "clock FF" \
+    "input setup" "input hold" "read setup" "read hold"]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set sram_name [$inst getName]
+    set figures [sram_figures $sram_name]
+    puts [format "  %-34s %8.1f %8.1f %11.1f %10.1f %10.1f %9.1f" $sram_name \
+      {*}[lmap key {clock_ss clock_ff input_setup input_hold read_setup read_hold} {dict get $figures $key}]]
+  }
+}

@@ -88,28 +88,4 @@ dict for {kind figures} $links {
 
 # Report each SRAM's clock and slacks
 report_clock_arrival "hold_shortfall"
-puts "hold_shortfall: SRAMs (ps)"
-puts [format "  %-34s %8s %8s %11s %10s %10s %9s" SRAM "clock SS" "clock FF" \
-  "input setup" "input hold" "read setup" "read hold"]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set name [$inst getName]
-  set clock_pin [sta::find_pin "$name/clk"]
-  set worst [dict create input_setup 1e9 input_hold 1e9 read_setup 1e9 read_hold 1e9]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    set pin_name [[$iterm getMTerm] getName]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $pin_name eq "clk"} {
-      continue
-    }
-    set pin [sta::find_pin "$name/$pin_name"]
-    set prefix [expr {[$iterm isInputSignal] ? "input" : "read"}]
-    dict set worst ${prefix}_setup [expr {min([dict get $worst ${prefix}_setup], [get_property $pin slack_max])}]
-    dict set worst ${prefix}_hold [expr {min([dict get $worst ${prefix}_hold], [get_property $pin slack_min])}]
-  }
-  puts [format "  %-34s %8.1f %8.1f %11.1f %10.1f %10.1f %9.1f" $name \
-    [clock_pin_arrival $clock_pin slow] [clock_pin_arrival $clock_pin fast] \
-    {*}[lmap key {input_setup input_hold read_setup read_hold} {dict get $worst $key}]]
-}
+report_sram_figures "hold_shortfall: SRAMs"

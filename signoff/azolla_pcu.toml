@@ -85,3 +85,17 @@ reason = "Gray-coded FIFO pointers and a level status bit, each through two flop
 scheme = "qualified"
 from = ["u_fifo.storage*"]
 reason = "an entry is written two clk edges before the write pointer that covers it leaves its synchronizer"
+
+# release 1.1 stays below release 1.0 (Closure 3): 95,196 routed cells,
+# 12,923.9 um2 of standard cells and 50.12 mW at TT on the workload window
+[[goal]]
+figure = "placed_cells"
+max = 95195
+
+[[goal]]
+figure = "cell_area_um2"
+max = 12923.8
+
+[[goal]]
+figure = "power_mw"
+max = 50.11
