@@ -125,9 +125,11 @@ own-checks:
 	status=0; \
 	python3 scripts/check_vt_mix.py $(FINAL_DB) || status=1; \
 	python3 scripts/check_fanout.py $(FINAL_DB) || status=1; \
+	python3 scripts/hold_cells.py --results $(FINAL_RESULTS) --power build/signoff/full/power || status=1; \
 	GRID_DB=$(FINAL_DB) openroad -no_init -no_splash -exit scripts/check_grid_pads.tcl || status=1; \
 	SKEW_CORNER=slow $(SKEW) || status=1; \
 	SKEW_CORNER=fast $(SKEW) || status=1; \
+	for corner in SS FF; do SCAN_EN_CORNER=$$corner SCAN_EN_RESULTS=$(FINAL_RESULTS) openroad -no_init -no_splash -threads 4 -exit scripts/check_scan_enable.tcl || status=1; done; \
 	python3 scripts/netlist_latency.py --netlist $(FINAL_NETLIST) || status=1; \
 	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) || status=1; \
 	python3 scripts/reset_sim.py --netlist $(FINAL_NETLIST) || status=1; \
