@@ -67,53 +67,101 @@ proc scan_clock_root {net} {
   return ""
 }
 
-# Order flops into chains of near-equal length.
-# Each chain takes a vertical stripe of flops and runs through it in an even
-# number of lanes, north and south in turn, so both of its ends lie near the
-# scan pins on the south edge. The lane count balances the length run along
-# the lanes against the zigzag across them.
-proc scan_order {flops count} {
-  set located {}
+# Order flops from the one nearest a point, each time going on to the
+# nearest flop not yet taken
+proc scan_nearest_path {entries x y} {
+  set path {}
+  while {[llength $entries]} {
+    set best ""
+    set index 0
+    foreach entry $entries {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+      incr index
+    }
+    lassign [lindex $entries $nearest] inst x y
+    lappend path $inst
+    set entries [lreplace $entries $nearest $nearest]
+  }
+  return [list $path $x $y]
+}
+
+# Split flops into pieces of near-equal size by halving along the longer side
+proc scan_split {entries count} {
+  if {$count <= 1} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $entries]
+  set low_count [expr {$count / 2}]
+  set cut [expr {[llength $entries] * $low_count / $count}]
+  return [concat [scan_split [lrange $sorted 0 [expr {$cut - 1}]] $low_count] \
+    [scan_split [lrange $sorted $cut end] [expr {$count - $low_count}]]]
+}
+
+# Find the position of a grid cell along a Hilbert curve that starts in the
+# south-west corner of the grid and ends in the south-east one
+proc hilbert_index {x y side} {
+  set index 0
+  for {set step [expr {$side / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+    set right [expr {($x & $step) > 0}]
+    set up [expr {($y & $step) > 0}]
+    incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+# Order flops into one sequence that stays within each clock-gate branch.
+# A branch that doesn't fit one chain is split into pieces by location. The
+# pieces follow a Hilbert curve over the core, so that neighbours on the
+# sequence are neighbours on the die. Inside a piece each flop is followed by
+# the nearest one left, because the flops of a branch are spread unevenly and
+# a serpentine through their box would cross the gaps.
+proc scan_sequence {flops branch_of chain_length} {
+  set block [ord::get_db_block]
+  set members {}
   foreach inst $flops {
     set box [$inst getBBox]
-    lappend located [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend members [dict get $branch_of $inst] \
+      [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  set located [lsort -integer -index 1 $located]
-
-  set total [llength $located]
-  set chains {}
-  set start 0
-  for {set k 0} {$k < $count} {incr k} {
-    set size [expr {$total / $count + ($k < $total % $count ? 1 : 0)}]
-    set stripe [lrange $located $start [expr {$start + $size - 1}]]
-    incr start $size
-
-    set heights [lsort -integer [lmap entry $stripe {lindex $entry 2}]]
-    set width [expr {[lindex $stripe end 1] - [lindex $stripe 0 1]}]
-    set height [expr {[lindex $heights end] - [lindex $heights 0]}]
-    set lanes 2
-    if {$height > 0} {
-      set lanes [expr {2 * max(1, round(sqrt($size * $width / (3.0 * $height)) / 2))}]
-    }
-
-    set chain {}
-    set first 0
-    for {set lane 0} {$lane < $lanes} {incr lane} {
-      set lane_size [expr {$size / $lanes + ($lane < $size % $lanes ? 1 : 0)}]
-      set members [lrange $stripe $first [expr {$first + $lane_size - 1}]]
-      incr first $lane_size
-      if {$lane % 2} {
-        set members [lsort -integer -decreasing -index 2 $members]
-      } else {
-        set members [lsort -integer -index 2 $members]
-      }
-      foreach entry $members {
-        lappend chain [lindex $entry 0]
-      }
-    }
-    lappend chains $chain
+  set pieces {}
+  dict for {branch entries} $members {
+    lappend pieces {*}[scan_split $entries [expr {([llength $entries] + $chain_length - 1) / $chain_length}]]
   }
-  return $chains
+
+  set core [$block getCoreArea]
+  set side 32
+  set placed {}
+  foreach piece $pieces {
+    set x [expr {double([tcl::mathop::+ {*}[lmap entry $piece {lindex $entry 1}]]) / [llength $piece]}]
+    set y [expr {double([tcl::mathop::+ {*}[lmap entry $piece {lindex $entry 2}]]) / [llength $piece]}]
+    set column [expr {min($side - 1, max(0, int($side * ($x - [$core xMin]) / [$core dx])))}]
+    set row [expr {min($side - 1, max(0, int($side * ($y - [$core yMin]) / [$core dy])))}]
+    lappend placed [list [hilbert_index $column $row $side] $piece]
+  }
+
+  set sequence {}
+  set x [$core xMin]
+  set y [$core yMin]
+  foreach entry [lsort -integer -index 0 $placed] {
+    lassign [scan_nearest_path [lindex $entry 1] $x $y] path x y
+    lappend sequence {*}$path
+  }
+  return [list [llength $pieces] $sequence]
 }
 
 # Find the net that a scan input drives, past any port buffer
@@ -182,6 +230,7 @@ proc scan_drive_output {port net} {
 
 # Give every sequential instance its clock domain
 set domain {}
+set branch_of {}
 set root_of_net {}
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -202,6 +251,7 @@ foreach inst [$block getInsts] {
   }
   set root [dict get $root_of_net $clock_net]
   dict set domain $inst $root
+  dict set branch_of $inst $clock_net
 
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
@@ -286,6 +336,13 @@ foreach flop $scan_flops {
 }
 puts "scan_stitch: [dict size $receivers] flops capture data from the other clock domain"
 
+# Mark the receivers in the database, because scan_order.tcl reorders the
+# chains after the clock tree and must keep them off the chain ends too
+dict for {flop mark} $receivers {
+  odb::dbBoolProperty_create $flop scan_receiver 1
+}
+odb::dbIntProperty_create $block scan_receivers [dict size $receivers]
+
 # Split the flops by domain
 set ring_flops {}
 set clk_flops {}
@@ -307,7 +364,28 @@ if {[llength $clk_flops] < $clk_chain_count || [llength $clk_flops] > $clk_chain
   error "scan_stitch: [llength $clk_flops] clk flops don't fit $clk_chain_count chains of 1 to $chain_limit"
 }
 
-# Pair the clk stripes with scan ports from west to east
+# Order each domain's flops within their clock-gate branches and cut the
+# sequence into chains of equal length
+set chain_lengths [dict create ring_clk [llength $ring_flops] \
+  clk [expr {([llength $clk_flops] + $clk_chain_count - 1) / $clk_chain_count}]]
+set chain_counts [dict create ring_clk 1 clk $clk_chain_count]
+set cut_chains {}
+foreach clock {ring_clk clk} flops [list $ring_flops $clk_flops] {
+  set branches [llength [lsort -unique [lmap flop $flops {dict get $branch_of $flop}]]]
+  lassign [scan_sequence $flops $branch_of [dict get $chain_lengths $clock]] pieces sequence
+  puts "scan_stitch: $clock has [llength $flops] flops on $branches clock-gate branches, ordered in $pieces pieces"
+  set count [dict get $chain_counts $clock]
+  set total [llength $sequence]
+  set start 0
+  for {set k 0} {$k < $count} {incr k} {
+    set size [expr {$total / $count + ($k < $total % $count ? 1 : 0)}]
+    dict lappend cut_chains $clock [lrange $sequence $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+}
+
+# Pair the clk chains with scan ports from west to east, each chain by the
+# mean x of its flops
 set clk_ports {}
 for {set index 1} {$index <= $clk_chain_count} {incr index} {
   set x 0
@@ -325,9 +403,19 @@ for {set index 1} {$index <= $clk_chain_count} {incr index} {
 }
 set clk_ports [lsort -integer -index 1 $clk_ports]
 
-set chain_of_port [dict create 0 [lindex [scan_order $ring_flops 1] 0]]
-foreach chain [scan_order $clk_flops $clk_chain_count] port $clk_ports {
-  dict set chain_of_port [lindex $port 0] $chain
+set located {}
+foreach chain [dict get $cut_chains clk] {
+  set x 0.0
+  foreach flop $chain {
+    set box [$flop getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+  }
+  lappend located [list [expr {$x / [llength $chain]}] $chain]
+}
+
+set chain_of_port [dict create 0 [lindex [dict get $cut_chains ring_clk] 0]]
+foreach entry [lsort -real -index 0 $located] port $clk_ports {
+  dict set chain_of_port [lindex $port 0] [lindex $entry 1]
 }
 
 # Move a flop that may end the chain to its end. A receiver never ends a
@@ -387,8 +475,33 @@ dict for {index chain} $chains {
 }
 close $stream
 
-# Report the chains
+# Report the chains, their branch crossings and the length of their links
+# between cell centres, port pins included
+set total_crossings 0
+set link_length 0
 dict for {index chain} $chains {
-  puts [format "scan_stitch: chain %2d  %-8s %4d flops" $index [dict get $domain [lindex $chain 0]] [llength $chain]]
+  set crossings 0
+  foreach flop [lrange $chain 0 end-1] next [lrange $chain 1 end] {
+    if {[dict get $branch_of $flop] ne [dict get $branch_of $next]} {
+      incr crossings
+    }
+  }
+  incr total_crossings $crossings
+
+  lassign [[$block findBTerm "scan_in\[$index\]"] getFirstPinLocation] placed last_x last_y
+  foreach flop $chain {
+    set box [$flop getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr link_length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    lassign [list $x $y] last_x last_y
+  }
+  lassign [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] placed x y
+  incr link_length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+
+  puts [format "scan_stitch: chain %2d  %-8s %4d flops %3d branch crossings" \
+    $index [dict get $domain [lindex $chain 0]] [llength $chain] $crossings]
 }
+puts "scan_stitch: $total_crossings branch crossings in all"
+puts [format "scan_stitch: scan links %.1f mm between cell centres" [expr {double($link_length) / [$block getDbUnitsPerMicron] / 1000}]]
 puts "scan_stitch: chain order written to $chain_file"
