@@ -156,6 +156,12 @@ puts "Clock tree: $split clock buffers split at the fanout limit of $fanout_limi
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Order the scan chains by clock arrival on the built tree. This comes before
+# the port registers are pulled toward the mean, because the first and last
+# flop of each chain are port registers of scan_in and scan_out, and a new
+# chain end would otherwise be left where the tree put it.
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # Pull port registers that arrive far from their clock's mean at the slow
 # corner back toward it, leaving room within the 30 ps limit for routing.
 # A register more than 20 ps early gets a BUFx2 in front of its clock pin.
