@@ -633,8 +633,8 @@ same drive strength and threshold voltage, and connects its SE pin to
 ``scan_en``. The eight flops of the reset synchronizers ``u_rst_clk``,
 ``u_rst_ring``, ``u_rst_fifo_clk`` and ``u_rst_fifo_ring`` stay plain. The
 clock gates take ``scan_en`` on their test enable, so every chain shifts. The
-RTL ties ``scan_out`` low and leaves ``scan_in`` unread, and after global
-placement the flow stitches the chains by location.
+RTL ties ``scan_out`` low and leaves ``scan_in`` unread. The flow stitches
+the chains after global placement and orders them after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -659,11 +659,76 @@ other domain, and no chain holds more than 600 flops.
 To shift, hold ``scan_en`` at 1 and clock both domains. A bit applied at
 ``scan_in[n]`` reaches ``scan_out[n]`` after as many rising edges as the chain
 has flops. SDFH has only an inverting output, so each stage inverts the bit,
-and it arrives inverted when the chain length is odd. Each chain runs through
-a vertical stripe of the placed flops in an even number of lanes, so that
-both of its ends lie near the scan pins on the south edge. The order changes
-with each placement, and the flow writes it to ``scan_chains.txt`` in its
-results folder.
+and it arrives inverted when the chain length is odd. The order changes with
+each placement and clock tree, and the flow writes it to ``scan_chains.txt``
+in its results folder.
+
+A scan link from one clock-gate branch to another is a hold risk in shift.
+The two clock paths share little more than the root, and the on-chip
+variation derate on the rest can outweigh the short data path even at zero
+skew. The flow therefore keeps each chain on one branch as far as its length
+allows, and puts the remaining crossings in order of clock arrival.
+
+After global placement, ``flow/scan_stitch.tcl`` groups the flops of each
+domain by their branch, which is the net on their clock pin. For an ungated
+flop this is the ``clk`` or ``ring_clk`` port net, and for a gated flop the
+GCLK net of its ICG. A branch with more flops than one chain holds is split
+by location into pieces of equal size. The pieces are taken along a Hilbert
+curve over the core, so that pieces next to each other in the sequence are
+also next to each other on the die. Inside a piece, each flop is followed by
+the nearest flop not yet taken. The sequence of each domain is then cut into
+chains of equal length, and the clk chains are paired with their ports from
+west to east by the mean x of their flops. A chain changes branch only where
+it passes from one piece to the next, and the stitching log gives the number
+of these crossings for each chain.
+
+After the clock tree is built, and before the port registers are pulled
+toward the mean arrival, ``flow/scan_order.tcl`` traces every chain from its
+``scan_in`` port to its ``scan_out`` port and splits it into runs of
+consecutive flops on one branch. In a chain where a crossing captures on a
+flop that is clocked later than the launching flop at FF, the runs are
+reordered. Each run is turned so that its first flop is clocked no later than
+its last, and the runs follow each other by the arrival of their first flop,
+latest first. The SI pins at the run boundaries, and the port buffer at
+``scan_out``, are then moved to their new predecessors. At every crossing the
+capturing flop is then clocked no later than the launching flop, unless
+another run has to go last to keep a flop that captures from the other domain
+off the chain end. Each chain keeps its flops, so
+its length does not change. The step stops with an error on a chain that it
+cannot trace from port to port.
+
+The order comes before the port registers are balanced, because the first
+and last flop of each chain are port registers of ``scan_in`` and
+``scan_out``. Balancing and the legalization after hold repair shift some
+arrivals at crossings by up to 13 ps, so a few crossings end the stage late,
+and hold repair covers them. The table compares one run of each flow through the clock tree
+stage, timed at FF with placement parasitics.
+
+.. list-table:: Scan links at the end of the clock tree stage
+   :header-rows: 1
+
+   * - stitching
+     - scan links
+     - branch crossings
+     - later capture
+     - SI pins behind hold buffers
+     - hold buffers in all
+   * - vertical stripes by location
+     - 22.4 mm
+     - 5,392
+     - 2,716
+     - 4,010
+     - 12,249
+   * - within branches, ordered by arrival
+     - 38.5 mm
+     - 122
+     - 13
+     - 183
+     - 7,083
+
+The scan links are measured between cell centres after global placement,
+with the port wires. A later capture is a crossing whose capturing flop is
+clocked later than the launching one.
 
 Floorplan
 ---------
