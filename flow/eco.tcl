@@ -144,7 +144,7 @@ global_route -start_incremental
 # Repair slew, capacitance and fanout, then setup, then hold
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+repair_hold_with_delay_cells -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
 # Legalize only the new and changed cells
 set locked {}

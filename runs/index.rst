@@ -290,3 +290,25 @@ the figure.
      - 12,924
      - 57.6%
      - Closure 3
+   * - hold 2, run f
+     - 322870f
+     - clock tree, SRAM clock offset and delay cells, release 1.0's chains
+     - +1.4
+     - 0
+     - +9.3
+     -
+     -
+     - 12,511
+     -
+     - Hold 2
+   * - hold 3
+     - 5e6e4fd with the scan branch merged
+     - global route, chains within clock-gate branches
+     - +0.6
+     - 0
+     - +9.9
+     - 0
+     -
+     - 12,153
+     -
+     - Hold 3
