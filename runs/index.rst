@@ -302,7 +302,7 @@ the figure.
      -
      - Hold 2
    * - hold 3
-     - 5e6e4fd with the scan branch merged
+     - b59bfb3
      - global route, chains within clock-gate branches
      - +0.6
      - 0
