@@ -11,13 +11,16 @@ the second pass. It is one flat hard macro, `azolla_pcu`, in ASAP7 at
 **Release 1.0 is signed off.** Release 1.0 is commit 6369bf3. One
 `make signoff` on a clean checkout of it built the database of Closure 3, and
 `signoff run signoff/azolla_pcu.toml --release` on that database, at the same
-commit, ends in `SIGNOFF PASS`.
+commit, ends in `SIGNOFF PASS`. Release 1.1, which takes out most of release
+1.0's hold repair cells, is in progress on the current commits and is not
+signed off (see Releases).
 
 ![Closure 3, the released database: flops coloured by unit, other cells grey, SRAMs dark grey with their pin edge in yellow](runs/closure_3.png)
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. Closure 3 is one
+The table is release 1.0's. Each figure names the commit and the run that
+produced it. Closure 3 is one
 `make signoff` on a clean checkout at commit 6369bf3, recorded in the run
 record Closure 3 in `runs/`. It rebuilt every stage from synthesis to GDS,
 the post-route ECO included, ran the sign-off command in full and then the
@@ -67,10 +70,41 @@ take about 3,300 cells each (run record Point buffer depth). The clock tree,
 the hold buffers and the timing repair add about 15,000 cells after
 placement.
 
+## Releases
+
+| release | commit | routed cells | hold repair cells | standard-cell area | power at TT | setup WNS at SS | hold WNS at FF | verdict |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 | 6369bf3 | 95,196 | 12,551 | 12,924 um2 | 50.1 mW | +26.5 ps | +2.5 ps | `SIGNOFF PASS` (Closure 3, `--release`) |
+| 1.1 | not yet released | 83,963 at global route | 1,187 at global route | 12,153 um2 at global route | not measured | +0.6 ps at global route (flow) | +9.9 ps at global route (flow) | not yet run |
+
+To rebuild a release, check out its commit into an empty work tree, point
+`build/` at an empty folder and run `make signoff`. The release 1.1 figures so
+far are the flow's own at global route (run record Hold 3, commit b59bfb3),
+not sign-off's, and they include no detailed routing or ECO.
+
+Release 1.1 keeps the RTL, the outline, the pin map and every limit of
+release 1.0 and changes only the flow:
+
+- Each SRAM is clocked early by the hold that its inputs need, from a stage
+  of the register tree that the tree stage finds by timing
+  (specification, SRAM clock offset). Its inputs needed 874 pins of hold
+  repair before, and none after.
+- Each scan chain is stitched within one clock-gate branch as far as its
+  length allows, and the remaining 122 crossings are ordered by clock arrival
+  after the tree, against 5,392 crossings before (specification, Scan chains).
+- Hold repair uses the platform's delay cells (HB4xp67 was chosen), freed for
+  the hold pass only.
+- The scan enable tree is timed in shift at SS and FF against the tester's
+  bound by the project's own script (`scripts/check_scan_enable.tcl`).
+
 ## Status
 
-Every check of the sign-off command passes on Closure 3's database, and
-`signoff/pending` is empty. These limits remain, and none of them is a miss
+Every check of the sign-off command passes on Closure 3's database. Release
+1.1 has been taken to global route and is being routed. Its open items stand
+in `tb/pending`: the sign-off goals that hold it below release 1.0's routed
+cells, standard-cell area and power, the count of hold repair cells (at most
+4,000) and the scan enable check, none of which has yet run on a final
+database of release 1.1. These limits remain, and none of them is a miss
 against the specification:
 
 - Every figure that involves the SRAMs rests on their typical-only Liberty
@@ -101,10 +135,13 @@ model, the constraints of the `func` and `shift` modes, the flow with its
 ECO stage, the sign-off configuration and the run records. The integration
 notes say how to place, time, connect and bring up the macro.
 
-The commits after 6369bf3 add the records and documents of its run and
-change no design, constraint, flow or sign-off file. Commit 57ca1e8 changes
-only how `make ci` schedules its checks, and makes the Makefile run the
-flow's stages one at a time (`-j 1`) in the same order as before.
+The commits after 6369bf3 up to 7b5e61f add the records and documents of
+its run and change no design, constraint, flow or sign-off file. Commit
+57ca1e8 changes only how `make ci` schedules its checks, and makes the
+Makefile run the flow's stages one at a time (`-j 1`) in the same order as
+before. The commits after 7b5e61f change the clock tree, the scan stitching
+and the hold repair for release 1.1, so only a checkout of 6369bf3 rebuilds
+release 1.0.
 
 The views are built, not committed. To build them, run `make final` and
 then `make views` (or `make signoff`, which runs both). `make views` writes
@@ -176,11 +213,11 @@ Point `build/` at an empty folder with room for about 25 GB before you run
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/` | top-level testbench and the queue SRAM model |
+| `tb/` | top-level testbench, the queue SRAM model and the list of open items (`tb/pending`) |
 | `model/` | bit-exact reference model, coefficient table generator, reciprocal check |
 | `tests/` | case generator, generated cases in `tests/cases/`, unit tests |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's own |
 | `flow/` | OpenROAD-flow-scripts settings, stage hooks, the ECO stage and the view writers |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | run table, run records and `signoff.csv` |
