@@ -189,7 +189,10 @@ master's clock. Both clocks run at 10 ns in scan shift.
 Each clock has one tree from its pin. The table gives the arrival at the
 register clock pins after the clock edge at the pin, under the block's
 functional constraints and taken midway between early and late arrival with
-their 5% derates. The SRAM clock pins are not counted. ``make own-checks``
+their 5% derates. The SRAM clock pins are not counted. From release 1.1
+each SRAM is clocked early by the hold that its inputs need, from a stage
+of the register tree chosen by the flow (specification, SRAM clock offset),
+so the SRAMs take no part in the balance with your side. ``make own-checks``
 runs ``scripts/check_port_skew.tcl`` at both corners with the final SPEF and
 prints these figures. To balance the block against its neighbours, make a
 clock edge reach the neighbours' port registers when it reaches the block's
@@ -417,7 +420,11 @@ of 32 chains, and no chain mixes the clock domains. To shift, hold
 ``scan_en`` at 1 and run both clocks at 10 ns. Each SDFH stage inverts, so a
 bit comes out inverted from a chain of odd length. The flow stitches the
 chains by placement and writes their order to ``scan_chains.txt`` in its
-results folder, so the lengths change with each layout run.
+results folder, so the lengths change with each layout run. From release
+1.1 each chain stays within one clock-gate branch as far as its length
+allows, and its order is set again after the clock tree, so take the order
+from the file of the release you integrate. The lengths stay those of the
+table.
 
 .. list-table:: Scan chains (Closure 3, ``scan_chains.txt``)
    :header-rows: 1

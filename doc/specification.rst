@@ -701,34 +701,9 @@ The order comes before the port registers are balanced, because the first
 and last flop of each chain are port registers of ``scan_in`` and
 ``scan_out``. Balancing and the legalization after hold repair shift some
 arrivals at crossings by up to 13 ps, so a few crossings end the stage late,
-and hold repair covers them. The table compares one run of each flow through the clock tree
-stage, timed at FF with placement parasitics.
-
-.. list-table:: Scan links at the end of the clock tree stage
-   :header-rows: 1
-
-   * - stitching
-     - scan links
-     - branch crossings
-     - later capture
-     - SI pins behind hold buffers
-     - hold buffers in all
-   * - vertical stripes by location
-     - 22.4 mm
-     - 5,392
-     - 2,716
-     - 4,010
-     - 12,249
-   * - within branches, ordered by arrival
-     - 38.5 mm
-     - 122
-     - 13
-     - 183
-     - 7,083
-
-The scan links are measured between cell centres after global placement,
-with the port wires. A later capture is a crossing whose capturing flop is
-clocked later than the launching one.
+and hold repair covers them. Against the stripe order of release 1.0, this
+cut the branch crossings from 5,392 to 122 and the scan inputs behind hold
+cells from 4,010 to 183, for 16 mm more of scan links (run record Hold 3).
 
 Both sign-off modes hold ``scan_en`` constant. Its tree is timed apart by
 ``scripts/check_scan_enable.tcl`` on the final database with extracted
@@ -872,12 +847,18 @@ Timing is repaired at both corners after the clock tree and again at global
 route, with a 25% margin on slew and capacitance and 10 ps on hold. The
 margins are this wide because extraction read up to 22% more slew than the
 placement estimate, and routing took about 9 ps of hold at FF (in the run
-record Route 2, 0.7 ps of the 10 ps was left).
+record Route 2, 0.7 ps of the 10 ps was left, and in Closure 3 routing took
+7.7 ps from the +7.3 ps of global route). Each repair runs its setup pass
+first and then its hold pass. Only the hold pass may use the platform's
+delay cells HB1xp67 to HB4xp67 (RVT), which synthesis and every other repair
+leave alone. A delay cell gives several times the delay of a BUFx2 for 1.4
+times its area, so the hold pass needs about half as many cells.
 
 The routed database then goes through an ECO stage before fill and GDS. The
 ECO extracts the routed database as sign-off does, times the ``func`` and
 ``shift`` modes at SS and FF in one session each, and repairs on the
-extracted parasitics with these margins.
+extracted parasitics with these margins. Its hold pass, too, uses the delay
+cells.
 
 .. list-table:: ECO margins
    :header-rows: 1
