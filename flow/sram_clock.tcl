@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
       set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     }
     if {$driver eq "NULL" || ![string match clkbuf_sram_tap_* [[$driver getInst] getName]]} {
-      utl::error FLW 935 "[$inst getName] is not clocked through its own tap and pin buffers"
+      utl::error FLW 971 "[$inst getName] is not clocked through its own tap and pin buffers"
     }
     dict set sram_buffers [$inst getName] [$driver getInst]
   }
@@ -48,7 +48,7 @@ proc sram_buffer_site {buffer sram_name tap_net} {
     }
   }
   if {$nearest eq ""} {
-    utl::error FLW 936 "[$tap_net getName] has no tree buffer to place the clock buffer of $sram_name beside"
+    utl::error FLW 972 "[$tap_net getName] has no tree buffer to place the clock buffer of $sram_name beside"
   }
   return [$nearest getLocation]
 }
