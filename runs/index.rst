@@ -312,3 +312,14 @@ the figure.
      - 12,153
      -
      - Hold 3
+   * - hold 4
+     - 1164c0a
+     - detailed route of Hold 3's database, ECO started
+     - +24.4 (extracted)
+     - 0
+     - -2.6 (1 endpoint, extracted; SS +0.2)
+     - 0
+     - 0
+     - 12,153
+     -
+     - Hold 4
