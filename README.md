@@ -80,7 +80,11 @@ placement.
 To rebuild a release, check out its commit into an empty work tree, point
 `build/` at an empty folder and run `make signoff`. The release 1.1 figures so
 far are the flow's own at global route (run record Hold 3, commit b59bfb3),
-not sign-off's, and they include no detailed routing or ECO.
+not sign-off's. Detailed routing of that database closed with no router
+violation, and on its extraction the router's database reads +24.4 ps of
+setup at SS and -2.6 ps of hold at FF on one endpoint, which the ECO mends
+with 13 more delay cells (run record Hold 4). Neither the ECO's route nor a
+sign-off run has been finished on it.
 
 Release 1.1 keeps the RTL, the outline, the pin map and every limit of
 release 1.0 and changes only the flow:
@@ -185,11 +189,11 @@ It skips the flow's metric reports (`SKIP_REPORT_METRICS=1`), which write no
 database: each stage's database has the same checksum in the flow's log as
 without them.
 
-On the last landing, at commit 1d30d0d, CI took 20 minutes (1,215 s). The
-flow through global placement takes about 16 minutes of it (synthesis 6,
-global placement 6) and `signoff run --early` about 2. The landing before,
-at commit 12bd9be, ran the same checks one after another with the metric
-reports and took 25 minutes (1,521 s).
+On the landing at commit 1d30d0d, CI took 20 minutes (1,215 s). The flow
+through global placement takes about 16 minutes of it (synthesis 6, global
+placement 6) and `signoff run --early` about 2. On a clean clone of commit
+b32525a, with the branch-wise scan stitching, it took 22 minutes (1,303 s)
+while a detailed route ran on the same machine.
 
 ## Building
 
