@@ -104,7 +104,8 @@ release 1.0 and changes only the flow:
 ## Status
 
 Every check of the sign-off command passes on Closure 3's database. Release
-1.1 has been taken to global route and is being routed. Its open items stand
+1.1 has been routed once (run records Hold 3 and Hold 4) but not yet built by
+one `make signoff`. Its open items stand
 in `tb/pending`: the sign-off goals that hold it below release 1.0's routed
 cells, standard-cell area and power, the count of hold repair cells (at most
 4,000) and the scan enable check, none of which has yet run on a final
