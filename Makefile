@@ -19,9 +19,12 @@ ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# Run the stages from the clock tree on with eight threads
+# Threads for each stage, fixed, since the router repeats exactly only at a
+# fixed count: 4 to placement, 8 for the tree and the final stage, and 12 for
+# detailed routing and the ECO, which are most of the run
 FLOW_THREADS = 4
-cts route eco final: FLOW_THREADS = 8
+cts final: FLOW_THREADS = 8
+route eco: FLOW_THREADS = 12
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/azolla_pcu/base
 ECO_DB       = $(FLOW_RESULTS)/5_4_eco.odb
