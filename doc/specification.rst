@@ -879,15 +879,19 @@ cells.
        than in the block alone
 
 The ECO legalizes only new and changed cells. If it has changed nothing, the
-router's wires stand. Once it has changed anything, it routes anew the
-changed nets and every net with a global-route guide on M1 to M3 within
-1 um of a new, resized or moved cell, and keeps every other wire. The band
-is there because routing only the changed nets, in Closure 1 and Closure 2,
-stopped on DRT-1231 (a pin without access points) at scan pins of untouched
-flops beside the new cells, and left about 740 M1 and M2 spacing markers
-that stood from one pass to the next. When the router stops on DRT-1231 all
-the same, the ECO routes the named pin's net anew and routes again, three
-times at most. If this route fails, or leaves any marker after 16 passes,
-the ECO takes out every signal wire and routes the whole die again from the
-guides, which global routing has updated for the changed nets, as the main
-route does; that took about two hours on 8 threads in Closure 3.
+router's wires stand. Once it has changed anything, it takes out every signal
+wire and routes the die again from the global route's guides, which it has
+updated for the changed nets, as the main route does. This takes about as
+long as the main route.
+
+The whole die is routed again because rerouting only the changed nets, with
+the other wires kept, stopped on DRT-1231 (a pin without access points) at
+scan pins of untouched flops in both runs that tried it (run records
+Closure 1 and Closure 2), and the router kept about 740 M1 and M2 spacing
+markers from one pass to the next. Taking out as well the wires of every net
+with a guide within 1 um of a changed cell did not help (run record Hold 5):
+after 13 new cells, the router's first pass took as long as the main
+route's and left 1,247 markers, 745 of them M1 and M2 spacing, as in
+Closure 2.
+When the router stops on DRT-1231 all the same, the ECO routes the named
+pin's net anew and routes again, three times at most.

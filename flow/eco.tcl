@@ -94,13 +94,11 @@ proc destroy_wires {names} {
 
 # Route, and when the router stops on a pin that has lost its access points
 # to the wires around it (DRT-1231), route that pin's net anew as well. The
-# message names the pin only in the log. The passes are capped at end_iter.
-proc route {end_iter} {
+# message names the pin only in the log.
+proc route {} {
   set log $::env(LOG_DIR)/5_4_eco.log
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    file delete -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-        -droute_end_iter $end_iter -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
       return
     }
     if {![string match *DRT-1231* $message]} {
@@ -122,87 +120,6 @@ proc route {end_iter} {
     puts "ECO: the router found pins without access points, rerouting [destroy_wires $nets] nets: $nets"
   }
   utl::error FLW 962 "detailed routing stopped on pins without access points three times"
-}
-
-# The markers that the router left, from the report of its last call, which
-# route deletes first. An empty report means none; a missing one is an error,
-# not a count of zero, and a report whose lines name no violation type still
-# counts as one marker.
-proc router_markers {} {
-  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  if {![file exists $report]} {
-    utl::error FLW 963 "the router wrote no marker report $report"
-  }
-  set text [read [set channel [open $report]]]
-  close $channel
-  set count [regexp -all -line {violation type} $text]
-  if {!$count && [string trim $text] ne ""} {
-    set count 1
-  }
-  return $count
-}
-
-# Names of the nets with a global-route guide on M1 to M3 within halo_um of
-# one of the named cells. A net's wires stay inside its guides, so these are
-# the wires that can clash with the cells' pins, or block the access points
-# of their neighbours' pins. Boxes are binned in 5 um tiles for the search.
-proc nets_near {inst_names halo_um} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set halo [expr {round($halo_um * $dbu)}]
-  set tile [expr {5 * $dbu}]
-  set tiles {}
-  foreach name $inst_names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    lassign $area x0 y0 x1 y1
-    for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
-      for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
-        dict lappend tiles $tx,$ty $area
-      }
-    }
-  }
-  set names {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set found 0
-    foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getRoutingLevel] > 3} {
-        continue
-      }
-      set box [$guide getBox]
-      set gx0 [$box xMin]
-      set gy0 [$box yMin]
-      set gx1 [$box xMax]
-      set gy1 [$box yMax]
-      for {set tx [expr {$gx0 / $tile}]} {$tx <= $gx1 / $tile && !$found} {incr tx} {
-        for {set ty [expr {$gy0 / $tile}]} {$ty <= $gy1 / $tile && !$found} {incr ty} {
-          if {![dict exists $tiles $tx,$ty]} {
-            continue
-          }
-          foreach area [dict get $tiles $tx,$ty] {
-            lassign $area x0 y0 x1 y1
-            if {$gx0 < $x1 && $x0 < $gx1 && $gy0 < $y1 && $y0 < $gy1} {
-              set found 1
-              break
-            }
-          }
-        }
-      }
-      if {$found} {
-        lappend names [$net getName]
-        break
-      }
-    }
-  }
-  return $names
 }
 
 # Extract and time the router's database
@@ -252,15 +169,12 @@ set added 0
 set changed 0
 set removed 0
 set added_masters {}
-set changed_cells {}
 dict for {name state} $cells_after {
   if {![dict exists $cells_before $name]} {
     incr added
     dict incr added_masters [lindex $state 0]
-    lappend changed_cells $name
   } elseif {[dict get $cells_before $name] ne $state} {
     incr changed
-    lappend changed_cells $name
   }
 }
 dict for {name state} $cells_before {
@@ -290,51 +204,29 @@ if {!($added + $changed + $removed)} {
   puts "ECO: the repair found nothing to change"
 }
 
-# Once anything has changed, route the changed nets anew, together with
-# every net that has a guide on M1 to M3 within 1 um of a new, resized or
-# moved cell, and keep every other wire. In Closure 1 and Closure 2, routing
-# only the changed nets stopped on DRT-1231 at scan pins of untouched flops
-# beside the new cells, and left about 740 M1 and M2 spacing markers that
-# stood from one pass to the next: the wires of neighbouring nets over the
-# new cells. The 1 um band takes out those wires as well.
-#
-# When that route fails, stops on DRT-1231 three times, or leaves any marker
-# after 16 passes, the ECO takes out every signal wire and routes the die
-# again from its guides, which global routing has updated for the changed
-# nets, as the main route does (Closure 2 and Closure 3 closed so, in about
-# two hours on 8 threads).
+# Route the die again from its guides once anything changed. The router
+# reworks the whole die in its first passes even when only a few nets lack
+# wires: on Closure 1's unchanged routed database one plain pass took 19
+# minutes on 8 threads. Routing only the changed nets, with every other wire
+# kept, stopped on DRT-1231 at the scan pins of untouched flops in both runs
+# that tried it (Closure 1 at its third pass; Closure 2 at its third pass,
+# and again at the second pass of the retry, on three more pins). The main
+# route, which starts from the guides alone, closed in five passes in both
+# runs. So the ECO destroys every signal wire and keeps the guides, which
+# global routing has updated for the changed nets, as the main route had
+# them.
 global_route -end_incremental
 set destroyed 0
-set route_kind none
 if {[llength $touched]} {
-  set near [nets_near $changed_cells 1.0]
-  set reroute [lsort -unique [concat $touched $near]]
-  set destroyed [destroy_wires $reroute]
-  puts "ECO: routing [llength $reroute] nets anew ([llength $touched] changed, [llength $near] with a guide\
-    within 1 um of a changed cell), $destroyed wires taken out, every other wire kept"
-  set route_kind incremental
-  if {[catch {route 16} message]} {
-    puts "ECO: the incremental route failed: $message"
-    set route_kind failed
-  } elseif {[set markers [router_markers]] > 0} {
-    puts "ECO: the incremental route left $markers markers"
-    set route_kind failed
-  }
-  if {$route_kind eq "failed"} {
-    set names {}
-    foreach net [$block getNets] {
-      if {![$net isSpecial]} {
-        lappend names [$net getName]
-      }
-    }
-    set destroyed [destroy_wires $names]
-    puts "ECO: routing the die again from its guides, $destroyed wires taken out"
-    route 64
-    set route_kind "whole die"
-    if {[set markers [router_markers]] > 0} {
-      utl::error FLW 964 "the ECO's route of the whole die left $markers markers"
+  set names {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend names [$net getName]
     }
   }
+  set destroyed [destroy_wires $names]
+  puts "ECO: [llength $touched] nets changed; routing the die again from its guides, $destroyed wires taken out"
+  route
 } else {
   puts "ECO: no net changed, so the router's wires stand"
 }
@@ -349,5 +241,4 @@ orfs_write_db $results/5_4_eco.odb
 set after [extract_and_time $results/5_4_eco.odb after]
 print_figures "before, the router's database" [lindex $before 1]
 print_figures "after" [lindex $after 1]
-puts "ECO: $added cells added, $changed resized or moved, $removed removed, [llength $touched] nets changed,\
-  $destroyed wires routed anew ($route_kind route)"
+puts "ECO: $added cells added, $changed resized or moved, $removed removed, [llength $touched] nets changed, $destroyed wires routed anew"

@@ -323,3 +323,14 @@ the figure.
      - 12,153
      -
      - Hold 4
+   * - hold 5
+     - 6f3166f
+     - ECO on Hold 4's database, route of the changed nets and their neighbours; stopped in the second pass
+     - +24.4 (extracted, before the ECO)
+     - 0
+     - -2.6 (before the ECO)
+     - 0
+     - 1,247 after the first pass
+     - 12,153
+     -
+     - Hold 5
