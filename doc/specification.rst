@@ -689,12 +689,16 @@ consecutive flops on one branch. In a chain where a crossing captures on a
 flop that is clocked later than the launching flop at FF, the runs are
 reordered. Each run is turned so that its first flop is clocked no later than
 its last, and the runs follow each other by the arrival of their first flop,
-latest first. The SI pins at the run boundaries, and the port buffer at
-``scan_out``, are then moved to their new predecessors. At every crossing the
-capturing flop is then clocked no later than the launching flop, unless
-another run has to go last to keep a flop that captures from the other domain
-off the chain end. Each chain keeps its flops, so
-its length does not change. The step stops with an error on a chain that it
+latest first, except that the run holding the chain's last flop goes last
+and that flop stays at the end. The SI pins at the run boundaries are then
+moved to their new predecessors. The port buffer at ``scan_out`` never
+moves, because placement's repair can hang functional loads of the last flop
+on it: the first build of release 1.1 moved it onto another flop, with those
+loads, and its final netlist failed the sign-off equivalence check on 80
+registers. At every crossing the capturing flop is then clocked no later
+than the launching flop, except where the run holding the last flop is not
+the one with the earliest first flop. Each chain keeps its flops, so its
+length does not change. The step stops with an error on a chain that it
 cannot trace from port to port.
 
 The order comes before the port registers are balanced, because the first

@@ -262,29 +262,33 @@ dict for {index chain} $chains {
     }
     set runs [lmap entry [lsort -real -decreasing -index 0 $keyed] {lindex $entry 1}]
 
-    # Keep the chain-end rule. The last run that holds a flop that may end
-    # the chain goes last, and that flop goes to its end.
-    for {set last [expr {[llength $runs] - 1}]} {$last >= 0} {incr last -1} {
-      set run [lindex $runs $last]
-      for {set k [expr {[llength $run] - 1}]} {$k >= 0} {incr k -1} {
-        if {[scan_order_may_end [lindex $run $k]]} {
-          break
-        }
-      }
+    # Keep the chain's last flop at its end. The port buffer at scan_out may
+    # also drive functional loads of that flop, which repair_design hung on
+    # it, so moving the buffer's input to another flop would move them too
+    # (the first release 1.1 build did, and its final netlist failed
+    # equivalence on 80 registers). The run that holds the last flop goes
+    # last, and the flop goes to its end, so only SI pins move.
+    set end_flop [lindex $flops end]
+    set last -1
+    foreach run $runs {
+      incr last
+      set k [lsearch -exact $run $end_flop]
       if {$k >= 0} {
         break
       }
     }
-    if {$last < 0} {
-      utl::error FLW 938 "scan_order: chain $index has no flop that may end it"
+    if {$k < 0} {
+      utl::error FLW 938 "scan_order: chain $index lost its last flop [$end_flop getName]"
     }
-    set end_flop [lindex $run $k]
+    if {![scan_order_may_end $end_flop]} {
+      utl::error FLW 938 "scan_order: chain $index ends on [$end_flop getName], which may not end a chain"
+    }
     set runs [concat [lreplace $runs $last $last] [list [concat [lreplace $run $k $k] [list $end_flop]]]]
     set order [concat {*}$runs]
 
-    # Move the SI pins, and the port buffer input at scan_out, onto the net
-    # of their new predecessor. Each flop hands on the net that its old
-    # successor's pin sat on, so every net keeps exactly one scan load.
+    # Move the SI pins onto the net of their new predecessor. Each flop hands
+    # on the net that its old successor's pin sat on, so every net keeps
+    # exactly one scan load. The port buffer at scan_out keeps its net.
     set handed {}
     foreach flop $flops pin [lrange $pins 1 end] {
       dict set handed $flop [$pin getNet]
@@ -299,11 +303,8 @@ dict for {index chain} $chains {
       }
       set net [dict get $handed $flop]
     }
-    set tail [lindex $pins end]
-    if {[$tail getNet] ne $net} {
-      $tail disconnect
-      $tail connect $net
-      incr moved
+    if {[[lindex $pins end] getNet] ne $net} {
+      utl::error FLW 938 "scan_order: chain $index would move its scan_out port buffer"
     }
   }
 
