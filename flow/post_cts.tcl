@@ -187,6 +187,38 @@ source $::env(FLOW_DIR)/scan_order.tcl
 # of the leaf's size beside the leaf, or at the registers, gained at most
 # 1 ps, because the wire out to the registers is most of their delay. A
 # second pass catches registers that the first one moved.
+#
+# The buffer goes beside the parent unless the registers lie more than
+# 80 um from it, in which case it goes to the registers, so that the long
+# wire feeds one buffer input rather than the clock pins. In the first build
+# of release 1.1 a buffer beside its parent drove four registers 99 um away,
+# and their clock pins read 71.4 ps of slew at TT after extraction, over the
+# 60 ps limit. With the buffer at the registers the placement estimate gave
+# 13.4 ps at TT, against 84.4 ps beside the parent, and 6.6 ps more delay at
+# SS on the parent's input net; halfway gave 37 ps of slew but 18 ps more
+# delay on that net. The next farthest buffer, 69 um from its single
+# register, read under 35 ps after extraction.
+proc late_buffer_location {parent_location clock_pins} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $clock_pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $clock_pins]}]
+  set y [expr {$sum_y / [llength $clock_pins]}]
+  lassign $parent_location parent_x parent_y
+  set distance [expr {abs($x - $parent_x) + abs($y - $parent_y)}]
+  if {$distance <= 80 * $micron} {
+    return $parent_location
+  }
+  puts [format "Clock tree: late buffer placed at its registers, %.1f um from its parent" \
+    [expr {double($distance) / $micron}]]
+  return [list $x $y]
+}
+
 set edge_of [port_register_edges]
 set early_limit -20.0
 set late_limit 25.0
@@ -235,8 +267,9 @@ foreach pass {1 2} {
         continue
       }
       set parent [$parent getInst]
+      set location [late_buffer_location [$parent getLocation] $clock_pins]
       add_clock_buffer [[$parent getMaster] getName] [[$parent findITerm A] getNet] $clock_pins \
-        [$parent getLocation] clkbuf_late_${clock}_${pass}_$count clknet_late_${clock}_${pass}_$count
+        $location clkbuf_late_${clock}_${pass}_$count clknet_late_${clock}_${pass}_$count
       puts "Clock tree, pass $pass: [llength $clock_pins] late registers moved from [$leaf getName] to clkbuf_late_${clock}_${pass}_$count beside [$parent getName]"
       incr count
     }
