@@ -205,7 +205,8 @@ views:
 		$(VIEWS_RUN) VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_DIR)/azolla_pcu.v VIEWS_SPEF=$(VIEWS_DIR)/azolla_pcu_$$corner.spef \
 			$(VIEWS_STA) $(CURDIR)/flow/views_check_netlist.tcl || exit 1; \
 	done
-	sed '0,/^ BUFx2_ASAP7_75t_R /s// BUFx2_ASAP7_75t_X /' $(VIEWS_DIR)/azolla_pcu.v > $(VIEWS_WORK)/azolla_pcu_broken.v
+	sed -E '0,/^ ([A-Za-z0-9]+)_ASAP7_75t_(L|R|SL) /s// \1_ASAP7_75t_X /' $(VIEWS_DIR)/azolla_pcu.v > $(VIEWS_WORK)/azolla_pcu_broken.v
+	! cmp -s $(VIEWS_DIR)/azolla_pcu.v $(VIEWS_WORK)/azolla_pcu_broken.v
 	sed 's/^\(\*[0-9]*\) st_valid$$/\1 st_valid_broken/' $(VIEWS_DIR)/azolla_pcu_ss.spef > $(VIEWS_WORK)/azolla_pcu_broken.spef
 	$(call VIEWS_FAILS,VIEWS_CORNER=ss VIEWS_NETLIST=azolla_pcu_broken.v VIEWS_SPEF=azolla_pcu_broken.spef $(VIEWS_STA) $(CURDIR)/flow/views_check_netlist.tcl,1 without a Liberty cell)
 	grep -q "1 unannotated nets" $(VIEWS_WORK)/broken_check.log
