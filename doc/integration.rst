@@ -10,10 +10,12 @@ abstract, the netlist, Liberty models at SS and FF, SPEF, the SDC of the
 ``func`` and ``shift`` modes and the run records. The Azolla-PCU interface
 specification gives what the ports do, cycle by cycle.
 
-The block is signed off, and release 1.0 ships the views of its database.
-The figures below come from Closure 3, one ``make signoff`` on a clean
-checkout at commit 6369bf3, and each table names its run and the script or
-report that gives it.
+The block is signed off, and release 1.1 ships the views of its database.
+The figures below come from the run record Release 1.1, one ``make
+signoff`` on a clean checkout at commit 183e0ac, and each table names its
+run and the script or report that gives it. Release 1.1 keeps release
+1.0's pins, outline and limits; ``scripts/pin_map.py`` gave the same pins
+on both databases.
 
 Views
 -----
@@ -41,7 +43,7 @@ database and checks each one. Note these points when you read them:
   ``build/views/work``, which you need for shift timing.
 * The two SPEF files hold the same parasitics, because the kit has one set
   of extraction rules. Only the cell delays differ between the corners.
-* Closure 3's sign-off run passed every check on this GDS and database,
+* Release 1.1's sign-off run passed every check on this GDS and database,
   DRC, LVS, the routing check, setup, hold, slew and fanout included.
 
 Pins
@@ -54,7 +56,7 @@ die's south-west corner (y on the west and east edges, x on the north and
 south edges). The bits of a bus are ordered by placement, not by index, so
 take each pin's position from the LEF.
 
-.. list-table:: Signal pins by edge (Closure 3, ``scripts/pin_map.py``)
+.. list-table:: Signal pins by edge (Closure 3 and Release 1.1, ``scripts/pin_map.py``)
    :header-rows: 1
 
    * - edge
@@ -111,7 +113,7 @@ take each pin's position from the LEF.
      - M5
      - 114.06
 
-.. list-table:: Pin shapes and least pitch (Closure 3, ``scripts/pin_map.py``)
+.. list-table:: Pin shapes and least pitch (Closure 3 and Release 1.1, ``scripts/pin_map.py``)
    :header-rows: 1
 
    * - layer
@@ -148,7 +150,7 @@ that run the height of the core, and the two nets alternate 3.6 um apart.
 You connect to them from above or by continuing the straps in your own grid
 at the same pitch and offset.
 
-.. list-table:: Supply pins (Closure 3, ``scripts/pin_map.py``)
+.. list-table:: Supply pins (Closure 3 and Release 1.1, ``scripts/pin_map.py``)
    :header-rows: 1
 
    * - net
@@ -198,7 +200,7 @@ prints these figures. To balance the block against its neighbours, make a
 clock edge reach the neighbours' port registers when it reaches the block's
 registers, that is, one mean arrival after it reaches the block's clock pin.
 
-.. list-table:: Clock arrival (Closure 3, ``scripts/check_port_skew.tcl``)
+.. list-table:: Clock arrival (Release 1.1, ``scripts/check_port_skew.tcl``)
    :header-rows: 1
 
    * - clock
@@ -211,31 +213,31 @@ registers, that is, one mean arrival after it reaches the block's clock pin.
    * - ``clk``
      - SS
      - 11,307
-     - 289.2
-     - 332.0
-     - 375.5
-     - 313.2 to 353.0
+     - 294.0
+     - 335.8
+     - 379.4
+     - 316.9 to 358.7
    * - ``clk``
      - FF
      - 11,307
-     - 173.8
-     - 200.0
-     - 223.8
-     - 190.0 to 212.7
+     - 177.8
+     - 203.2
+     - 226.6
+     - 192.5 to 217.1
    * - ``ring_clk``
      - SS
      - 376
-     - 119.8
-     - 122.4
-     - 129.1
-     - 119.8 to 129.1
+     - 120.0
+     - 122.9
+     - 129.4
+     - 120.0 to 129.4
    * - ``ring_clk``
      - FF
      - 376
-     - 70.7
-     - 72.8
-     - 76.8
-     - 70.7 to 76.8
+     - 70.8
+     - 73.1
+     - 77.0
+     - 70.8 to 77.0
 
 The Liberty models also carry a range for each clock pin
 (``min_clock_tree_path`` and ``max_clock_tree_path``). Balance against the
@@ -249,7 +251,8 @@ may use. It counts from the clock edge at the mean arrival of the table
 above, which is the mean over every register of that clock, the SRAMs left
 out. The hand-off SDC writes in the arrival at the register nearest that
 mean, derated late for maximum delays and early for minimum delays (at SS
-for ``clk`` in Closure 3, 354.9 and 309.2 ps around a mean of 332.0 ps). The
+for ``clk`` in release 1.1, 358.8 and 312.9 ps around a mean of 335.8 ps at
+SS, and 216.9 and 189.5 ps around 203.2 ps at FF). The
 block's port registers lie within 30 ps of that mean. An input budget runs
 from that edge to the data at the block's pin, and an output budget runs
 from the block's pin to your capturing register, setup included. Every
@@ -426,7 +429,7 @@ allows, and its order is set again after the clock tree, so take the order
 from the file of the release you integrate. The lengths stay those of the
 table.
 
-.. list-table:: Scan chains (Closure 3, ``scan_chains.txt``)
+.. list-table:: Scan chains (Release 1.1, ``scan_chains.txt``)
    :header-rows: 1
 
    * - chains
@@ -437,17 +440,17 @@ table.
      - ``scan_in[0]``, ``scan_out[0]``
      - ring_clk
      - 372
-   * - 3, 5 to 9, 15, 17, 21, 25, 28, 30
+   * - 3, 5 to 9, 15, 21, 22, 25, 28, 30
      - ``scan_in[n]``, ``scan_out[n]``
      - clk
      - 364
-   * - 1, 2, 4, 10 to 14, 16, 18 to 20, 22 to 24, 26, 27, 29, 31
+   * - 1, 2, 4, 10 to 14, 16 to 20, 23, 24, 26, 27, 29, 31
      - ``scan_in[n]``, ``scan_out[n]``
      - clk
      - 365, output inverted
 
 ``scripts/scan_shift.py`` shifts a pattern through every chain of
-Closure 3's netlist, and all 32 passed with no error.
+release 1.1's netlist, and all 32 passed with no error.
 
 Power and IR drop
 -----------------
@@ -460,28 +463,26 @@ stream in at one point per cycle, and the record port serves 663 reads. The
 figure is the average over the measurement window at full traffic, from
 4,350 to 6,349 ns.
 
-.. list-table:: Power on the workload window (Closure 3, sign-off power report)
+.. list-table:: Power on the workload window (Release 1.1, sign-off power report)
    :header-rows: 1
 
    * - part
      - power (mW)
    * - total
-     - 50.1
+     - 49.7
    * - SRAMs, all eight
      - 22.7
-   * - each SRAM
-     - 2.82 to 2.89
    * - clock tree
-     - 7.3
+     - 7.5
    * - registers
-     - 9.0
+     - 9.1
    * - logic
-     - 11.2
+     - 10.5
    * - leakage, included above
      - 1.2
 
 Each SRAM draws the clock power of its Liberty view whether or not it is
-accessed (table above). That is above the 2 mW per SRAM that the
+accessed, 2.82 to 2.89 mW each in Closure 3. That is above the 2 mW per SRAM that the
 specification sets for the drop analysis, so the drop analysis uses the
 Liberty figure and adds nothing.
 
@@ -490,6 +491,10 @@ taken as an ideal source, because the bump positions are not known. The
 figure therefore shows the drop inside the block from its pins. Your grid's
 drop up to the M9 pins adds to it, and the two levels must share the drop
 budget.
+
+In release 1.1 sign-off's IR check read 0.72% (5.03 mV) on the worse rail
+and passed. The table below, by rail and place, is Closure 3's; release
+1.1's ir report was not broken down here.
 
 .. list-table:: Static IR drop (Closure 3, sign-off ir report)
    :header-rows: 1

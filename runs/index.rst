@@ -334,3 +334,69 @@ the figure.
      - 12,153
      -
      - Hold 5
+   * - release 1.1 first build, global route
+     - d0170d2
+     - global route (20 ps hold margin tried beside it and stopped)
+     - +0.6
+     - 0
+     - +9.9
+     - 0
+     -
+     - 12,153
+     -
+     - Release 1.1, first build
+   * - release 1.1 first build, sign-off
+     - d0170d2
+     - full sign-off run on the ECO's database; fails equivalence, gate-level simulation and clock-pin slew
+     - +25.4 (extracted)
+     - 0
+     - +5.7 (extracted)
+     - 0
+     - 0
+     - 12,154
+     -
+     - Release 1.1, first build
+   * - release 1.1, global route
+     - 183e0ac
+     - global route
+     - +2.5
+     - 0
+     - +10.0
+     - 0
+     -
+     - 12,153
+     -
+     - Release 1.1
+   * - release 1.1, ECO
+     - 183e0ac
+     - ECO, the die routed again from its guides
+     - +19.6 (extracted)
+     - 0
+     - +4.2 (extracted; SS +2.3)
+     -
+     - 0
+     -
+     -
+     - Release 1.1
+   * - release 1.1, sign-off
+     - 183e0ac
+     - full sign-off run with ``--record`` on the ECO's database
+     - +19.6
+     - 0
+     - +4.2 (TT +6.0, SS +2.3)
+     - 0
+     - 0, deck 0
+     - 12,154
+     - 55.4%
+     - Release 1.1
+   * - release 1.1, release
+     - 183e0ac
+     - ``--release`` run on the same database
+     - +19.6
+     - 0
+     - +4.2 (TT +6.0, SS +2.3)
+     - 0
+     - 0, deck 0
+     - 12,154
+     - 55.4%
+     - Release 1.1

@@ -4,16 +4,16 @@ azolla_pcu,bench_points_per_kcycle,1000
 azolla_pcu,bench_record_latency_cycles,5
 azolla_pcu,bench_window_end_ns,6349
 azolla_pcu,bench_window_start_ns,4350
-azolla_pcu,cell_area_um2,12923.9
+azolla_pcu,cell_area_um2,12154.3
 azolla_pcu,core_area_um2,34208.2
 azolla_pcu,die_area_um2,35831.8
 azolla_pcu,excepted_endpoints,932
 azolla_pcu,exceptions,22
-azolla_pcu,hold_slack_ns,0.002514
+azolla_pcu,hold_slack_ns,0.002326
 azolla_pcu,max_delays_ns,1
 azolla_pcu,period_ns,1
-azolla_pcu,power_mw,50.1225
-azolla_pcu,setup_slack_ns,0.026519
+azolla_pcu,power_mw,49.7283
+azolla_pcu,setup_slack_ns,0.019641
 azolla_pcu,synth_cells,81189
 azolla_pcu,timed_endpoints,49042
-azolla_pcu,wire_length_um,449656
+azolla_pcu,wire_length_um,453508
