@@ -177,7 +177,7 @@ Points arrive in row-major order of the 3x3 domain grid, nine per patch, with
 no framing. Headers arrive in the same order of patches. Header n belongs to
 the nine points 9n to 9n + 8 counted from reset.
 
-``pt_ready`` is low in a cycle when any of these holds:
+``pt_ready`` is low in a cycle exactly when one of these holds:
 
 * The next point is the ninth point of patch n, and header n was not accepted
   in an earlier cycle.
@@ -189,8 +189,9 @@ the nine points 9n to 9n + 8 counted from reset.
 
 ``hdr_ready`` is low while the block holds 64 headers that the patch engine
 has not yet taken, and in reset. It can also fall for one cycle when the
-patch engine takes a header while three or more are held, because the refill
-read of the single-port header SRAM takes that cycle. Outside reset and a
+patch engine takes a header while three or more are held, the one taken
+included, because the refill read of the single-port header SRAM takes that
+cycle. Outside reset and a
 full queue it is never low for two cycles in a row, so headers can always run
 at one per cycle in bursts and at one per patch on average.
 
@@ -203,7 +204,8 @@ Status and latency
 For each patch, in the order of its header, ``st_valid`` is high for one
 cycle with ``st_id`` equal to ``hdr_id`` and ``st_survive`` equal to the
 record's bit 60. ``st_id`` and ``st_survive`` hold their values while
-``st_valid`` is low. The status comes at most 36 cycles after the cycle in
+``st_valid`` is low, except on the first clk edge of a reset (see Reset). The
+status comes at most 36 cycles after the cycle in
 which the patch's ninth point is accepted, and the record is written on the
 same edge that raises ``st_valid``. With the reset value of ``BACKLOG_LIMIT``
 this bound holds for any traffic. The status port has no ready, because the
@@ -217,11 +219,12 @@ the record of ``rec_req_id`` on ``rec_rsp_data``, in cycle t + 4. The
 response comes in cycle t + 5 instead when a record write of the same bank
 delayed its SRAM read or that of a request ahead of it. Responses come in
 request order. ``rec_rsp_data`` holds its value while ``rec_rsp_valid`` is
-low. The response has no ready, because the tessellator always takes it.
+low, except on the first clk edge of a reset (see Reset). The response has no ready, because the tessellator always takes it.
 
-Outside reset ``rec_req_ready`` is low only in a cycle s in which a record is
-written (on the edge that ends cycle s - 1), a request to the written bank
-was accepted in cycle s - 3 and another request was accepted in cycle s - 2.
+Outside reset ``rec_req_ready`` is low exactly in the cycles s in which a
+record is written (on the edge that ends cycle s - 1), a request to the
+written bank was accepted in cycle s - 3 and another request was accepted in
+cycle s - 2.
 In reset it is low.
 
 A read and a record write of the same patch ID meet in this way. Let the
@@ -338,7 +341,9 @@ forwarded unchanged.
      - function
    * - 0
      - ``CLK_RESET``
-     - the clk domain is in reset (synchronized into ring_clk)
+     - the clk domain is in reset (synchronized into ring_clk). A read that
+       the node takes while ``rst_n`` is low, or on the first two ring_clk
+       edges after it rises, shows 1, and a later read shows 0
    * - 1
      - ``COMMIT_PENDING``
      - a commit waits for its bank (synchronized into ring_clk)
@@ -351,7 +356,7 @@ forwarded unchanged.
      - zero
 
 The clk-domain registers are write-only. Writes to them cross in an eight-entry
-FIFO and take effect in the order written, within one ring_clk cycle and six
+FIFO and take effect in the order written, within one ring_clk cycle plus six
 clk cycles of the ring_clk edge that takes them.
 
 Viewport and factor scale
@@ -385,12 +390,15 @@ While ``rst_n`` is low, and until two clk edges after it rises, ``pt_ready``,
 ``hdr_ready`` and ``rec_req_ready`` are low. ``pt_ready`` falls in the same
 cycle as ``rst_n``, so no point is taken on the edge that starts a reset.
 ``st_valid`` and ``rec_rsp_valid`` are low from the first clk edge of the
-reset. After reset the next point is point 0 of a patch, and the next header
-belongs to it.
+reset. A record write due on that edge still takes place and loads ``st_id``
+and ``st_survive``, and only its status strobe is lost. A record read due on
+that edge likewise loads ``rec_rsp_data``. After reset the next point is point 0 of a patch, and the
+next header belongs to it.
 
 While ``rst_ring_n`` is low, ``ring_out_valid`` is low from the first ring_clk
-edge and the node takes no packet. The Azolla-PCU specification (Clocks and
-resets) lists what each reset clears.
+edge and the node takes no packet. The node takes packets again from the
+third ring_clk edge after ``rst_ring_n`` rises. The Azolla-PCU specification
+(Clocks and resets) lists what each reset clears.
 
 Meeting points
 --------------

@@ -109,8 +109,9 @@ handshake completes on the edge that starts a reset.
 A reset of one domain alone has these effects:
 
 * ``rst_n`` alone clears every patch in flight, both queues, the point buffer,
-  the status and record port registers, the shadow set, both configuration
-  banks and ``BACKLOG_LIMIT``, which returns to its reset value. The
+  ``st_valid``, ``rec_rsp_valid``, every accepted record request, the shadow
+  set, both configuration banks, the coefficient staging register and
+  ``BACKLOG_LIMIT``, which returns to its reset value. The
   coefficient and record SRAMs keep their contents, and the ring keeps
   running. Ring writes for the clk domain that arrive while it is in
   reset are dropped, and they set the sticky bit ``WRITE_DROPPED`` of the
@@ -124,7 +125,7 @@ A reset of one domain alone has these effects:
   sides never disagree about its contents. Each side takes its FIFO reset from
   a synchronizer in its own domain whose asynchronous clear is the AND of both
   raw resets. A write that sits in the FIFO when either reset is asserted is
-  lost.
+  lost and sets no ``WRITE_DROPPED``.
 
 Pipeline and latency
 --------------------
@@ -559,9 +560,9 @@ Each factor is computed in these steps:
         - code
       * - positive
         - min(gc, hc), hc = min(1023, ceil(h x 8))
-      * - sign bit set, or zero (including -0 and -infinity)
+      * - sign bit set or zero, NaN aside (including -0 and -infinity)
         - 0
-      * - NaN
+      * - NaN, whatever its sign bit
         - gc
 
 The code is the factor in unsigned 7.3 fixed point, so 1023 stands for
