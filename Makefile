@@ -48,9 +48,20 @@ route:
 	$(ORFS) route
 
 # Repair the routed database, then hand it to the final stage in place of
-# the router's copy, so that fill, the final report and the GDS follow it
+# the router's copy, so that fill, the final report and the GDS follow it.
+# Each round routes the die again, which moves other wires, so a round that
+# leaves hold under its margin asks for another, up to three.
+ECO_AGAIN = $(FLOW_RESULTS)/5_4_eco.again
+
 $(ECO_DB): $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(ECO_AGAIN)
+	ECO_ROUND=1 ECO_INPUT=5_3_fillcell.odb \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	for round in 2 3; do \
+		test -e $(ECO_AGAIN) || break; \
+		ECO_ROUND=$$round ECO_INPUT=5_4_eco.odb \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
+	done
 	cp $(ECO_DB) $(FLOW_RESULTS)/5_route.odb
 
 eco:
@@ -133,6 +144,7 @@ own-checks:
 	SKEW_CORNER=slow $(SKEW) || status=1; \
 	SKEW_CORNER=fast $(SKEW) || status=1; \
 	for corner in SS FF; do SCAN_EN_CORNER=$$corner SCAN_EN_RESULTS=$(FINAL_RESULTS) openroad -no_init -no_splash -threads 4 -exit scripts/check_scan_enable.tcl || status=1; done; \
+	for corner in slow fast; do for mode in func shift; do HOLD_CORNER=$$corner HOLD_MODE=$$mode HOLD_ODB=$(FINAL_DB) HOLD_SPEF=$(FINAL_SPEF) openroad -no_init -no_splash -threads 4 -exit scripts/check_hold_margin.tcl || status=1; done; done; \
 	python3 scripts/netlist_latency.py --netlist $(FINAL_NETLIST) || status=1; \
 	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) || status=1; \
 	python3 scripts/reset_sim.py --netlist $(FINAL_NETLIST) || status=1; \

@@ -16,7 +16,7 @@ set_multicycle_path -hold 3 -from [get_ports scan_en]
 # Move the crossing bounds from the named registers to the clocks. The scan
 # swap recreates every flop, and STA then keeps the register exceptions with
 # empty lists, which write_sdc writes out as lines that no later stage reads.
-foreach {from to} [list $write_gray $write_sync $read_gray $read_sync $storage [get_clocks clk] $commit_pending $commit_sync] {
+foreach {from to} [list $write_gray $write_sync $read_gray $read_sync $storage [get_clocks clk] $fifo_release $release_sync $commit_pending $commit_sync] {
   unset_path_exceptions -from $from -to $to
   unset_path_exceptions -hold -from $from -to $to
 }

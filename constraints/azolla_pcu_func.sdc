@@ -119,6 +119,15 @@ set_max_delay 1000 -ignore_clock_latency -from $storage -to [get_clocks clk]
 # Drop hold on the storage read, as the entry is stable while it is read
 set_false_path -hold -from $storage -to [get_clocks clk]
 
+# Crossing FIFO reset release, ring_clk to clk
+set fifo_release [get_cells u_rst_fifo_ring.reset_sync2*]
+set release_sync [get_cells u_sync_fifo_release.data_sync1*]
+
+# Bound the write side's reset release to 1 ns, the functional clk period
+set_max_delay 1000 -ignore_clock_latency -from $fifo_release -to $release_sync
+# Drop hold on the reset release, as the clocks are asynchronous
+set_false_path -hold -from $fifo_release -to $release_sync
+
 # Commit status, clk to ring_clk
 set commit_pending [get_cells u_config.commit_pending*]
 set commit_sync [get_cells u_sync_commit.data_sync1*]

@@ -1,7 +1,11 @@
 # Post-route ECO
 
+# Start from the router's database, or from the last round's
+set round $::env(ECO_ROUND)
+set stem [expr {$round == 1 ? "5_4_eco" : "5_4_eco_$round"}]
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 source $::env(FLOW_DIR)/stage_report.tcl
 
 set results $::env(RESULTS_DIR)
@@ -14,11 +18,16 @@ set cap_margin 10
 set setup_margin 5
 set hold_margin 6
 
+# Repair hold 4 ps past its margin, because routing the die again moves other
+# wires: release 1.1's ECO repaired its endpoints to 6 ps and its worst hold
+# endpoint then read 2.3 ps
+set hold_repair_margin 10
+
 # Extract a database and time it in each mode at each corner, one session
 # for each, as sign-off does. The sessions run side by side, one thread each.
 proc extract_and_time {odb tag} {
   set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
-  set log $::env(LOG_DIR)/5_4_eco_$tag
+  set log $::env(LOG_DIR)/${::stem}_$tag
   exec env ECO_ODB=$odb ECO_SPEF=$spef \
     openroad -no_init -no_splash -threads 1 -exit $::env(FLOW_DIR)/eco_extract.tcl >& $log.extract.log
   set jobs {}
@@ -96,7 +105,7 @@ proc destroy_wires {names} {
 # to the wires around it (DRT-1231), route that pin's net anew as well. The
 # message names the pin only in the log.
 proc route {} {
-  set log $::env(LOG_DIR)/5_4_eco.log
+  set log $::env(LOG_DIR)/$::stem.log
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
       return
@@ -123,8 +132,9 @@ proc route {} {
 }
 
 # Extract and time the router's database
-set before [extract_and_time $results/5_3_fillcell.odb before]
-print_figures "before, the router's database" [lindex $before 1]
+puts "ECO: round $round, from $::env(ECO_INPUT)"
+set before [extract_and_time $results/$::env(ECO_INPUT) before]
+print_figures "before, round $round" [lindex $before 1]
 foreach corner {slow fast} {
   read_spef -corner $corner [lindex $before 0]
 }
@@ -144,7 +154,7 @@ global_route -start_incremental
 # Repair slew, capacitance and fanout, then setup, then hold
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_hold_with_delay_cells -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+repair_hold_with_delay_cells -hold_margin $hold_repair_margin -setup_margin $setup_margin -verbose
 
 # Legalize only the new and changed cells
 set locked {}
@@ -239,6 +249,18 @@ orfs_write_db $results/5_4_eco.odb
 
 # Extract and time the result
 set after [extract_and_time $results/5_4_eco.odb after]
-print_figures "before, the router's database" [lindex $before 1]
-print_figures "after" [lindex $after 1]
+print_figures "before, round $round" [lindex $before 1]
+print_figures "after, round $round" [lindex $after 1]
 puts "ECO: $added cells added, $changed resized or moved, $removed removed, [llength $touched] nets changed, $destroyed wires routed anew"
+
+# Ask for another round while hold at either corner is under its margin
+set hold_worst [tcl::mathfunc::min {*}[lmap values [dict values [lindex $after 1]] {lindex $values 2}]]
+file delete $results/5_4_eco.again
+if {$hold_worst < $hold_margin} {
+  puts [format "ECO: worst hold %.1f ps after round %d, under the %d ps margin" $hold_worst $round $hold_margin]
+  set channel [open $results/5_4_eco.again w]
+  puts $channel $hold_worst
+  close $channel
+} else {
+  puts [format "ECO: worst hold %.1f ps after round %d, within the %d ps margin" $hold_worst $round $hold_margin]
+}

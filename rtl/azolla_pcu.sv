@@ -54,8 +54,10 @@ module azolla_pcu #(
   // Resets
   logic clk_rst_n;
   logic ring_rst_n;
-  logic fifo_rd_rst_n;
+  logic fifo_clk_rst_n;
   logic fifo_wr_rst_n;
+  logic fifo_wr_released;
+  logic fifo_rd_rst_n;
   logic either_rst_n;
 
   // Clear the crossing FIFO on either reset, from each side's own synchronizer
@@ -63,8 +65,16 @@ module azolla_pcu #(
 
   pcu_reset_sync u_rst_clk (.clk(clk), .arst_n(rst_n), .rst_n(clk_rst_n));
   pcu_reset_sync u_rst_ring (.clk(ring_clk), .arst_n(rst_ring_n), .rst_n(ring_rst_n));
-  pcu_reset_sync u_rst_fifo_clk (.clk(clk), .arst_n(either_rst_n), .rst_n(fifo_rd_rst_n));
+  pcu_reset_sync u_rst_fifo_clk (.clk(clk), .arst_n(either_rst_n), .rst_n(fifo_clk_rst_n));
   pcu_reset_sync u_rst_fifo_ring (.clk(ring_clk), .arst_n(either_rst_n), .rst_n(fifo_wr_rst_n));
+
+  // Hold the read side in reset until the write side has left it. A pulse
+  // with no ring_clk edge inside clears the write pointer only at the next
+  // ring_clk edge, and a read side released before then would take the old
+  // pointer and replay old entries.
+  pcu_sync u_sync_fifo_release (.clk(clk), .rst_n(fifo_clk_rst_n), .d(fifo_wr_rst_n), .q(fifo_wr_released));
+
+  assign fifo_rd_rst_n = fifo_clk_rst_n && fifo_wr_released;
 
   // Status bits into the ring domain
   logic commit_pending;

@@ -84,7 +84,6 @@ module pcu_input #(
   logic [5:0]   write_address;
   logic [5:0]   read_address;
   logic [6:0]   stored_words;
-  logic [63:0]  half_word;
 
   // SRAM port registers
   logic         point_ram_ce;
@@ -97,7 +96,6 @@ module pcu_input #(
   logic [1:0]   read_word;
   logic         capture_valid;
   logic [1:0]   capture_word;
-  logic         capture_half;
 
   // Word ring
   logic [1:0]   head_word;
@@ -155,6 +153,8 @@ module pcu_input #(
   logic       port_to_pair;
   logic       pair_to_buffer;
   logic       pair_to_ram;
+  logic       pair_wait;
+  logic       write_start;
   logic       read_start;
   logic       allocate;
 
@@ -171,28 +171,27 @@ module pcu_input #(
   assign port_to_pair   = port_valid && !pair_valid && !issue_from_port && !port_to_buffer;
 
   // Send the pairing word to the buffer when the SRAM is empty, else write it
+  // with its partner. A point whose partner is not taken at the pins waits in
+  // the pairing register, because a half word would cost a whole SRAM read.
   assign pair_to_buffer = pair_valid && (stored_words == 7'd0) && buffer_room;
-  assign pair_to_ram    = pair_valid && !pair_to_buffer;
+  assign pair_to_ram    = pair_valid && !pair_to_buffer && point_ram_we;
+  assign pair_wait      = pair_valid && !pair_to_buffer && !point_ram_we;
+
+  // Start a write once the partner is taken at the pins
+  assign write_start = pt_fire && (port_to_pair || pair_wait);
 
   // Read one word ahead when a buffer word is free and the port is not writing
-  assign read_start = ((stored_words != 7'd0) || pair_to_ram) && buffer_room && !port_to_pair;
+  assign read_start = ((stored_words != 7'd0) || pair_to_ram) && buffer_room && !write_start;
 
   assign allocate = read_start || pair_to_buffer || port_new_word;
 
   // Pairing register and SRAM port
   logic gclk_pair;
-  logic gclk_half;
 
   pcu_clock_gate u_cg_pair (.clk(clk), .enable(port_to_pair), .scan_en(scan_en), .gclk(gclk_pair));
-  pcu_clock_gate u_cg_half (.clk(clk), .enable(pair_to_ram), .scan_en(scan_en), .gclk(gclk_half));
 
   always_ff @(posedge gclk_pair) begin
     pair_point <= port_point;
-  end
-
-  // Mark a word whose partner never came
-  always_ff @(posedge gclk_half) begin
-    half_word[write_address] <= !port_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -209,10 +208,9 @@ module pcu_input #(
       read_word         <= 2'd0;
       capture_valid     <= 1'b0;
       capture_word      <= 2'd0;
-      capture_half      <= 1'b0;
     end else begin
       port_valid <= pt_fire;
-      pair_valid <= port_to_pair;
+      pair_valid <= port_to_pair || pair_wait;
 
       // Advance the pointers
       if (pair_to_ram) begin
@@ -224,9 +222,9 @@ module pcu_input #(
       stored_words <= stored_words + {6'd0, pair_to_ram} - {6'd0, read_start};
 
       // Register the SRAM controls one cycle ahead of the access
-      point_ram_ce <= port_to_pair || read_start;
-      point_ram_we <= port_to_pair;
-      if (port_to_pair) begin
+      point_ram_ce <= write_start || read_start;
+      point_ram_we <= write_start;
+      if (write_start) begin
         point_ram_address <= write_address;
       end else if (read_start) begin
         point_ram_address <= read_address;
@@ -240,7 +238,6 @@ module pcu_input #(
       capture_valid <= read_pending;
       if (read_pending) begin
         capture_word <= read_word;
-        capture_half <= half_word[point_ram_address];
       end
     end
   end
@@ -301,7 +298,7 @@ module pcu_input #(
       end else if (is_capture) begin
         word_filled[word] <= 1'b1;
         lo_valid[word]    <= 1'b1;
-        hi_valid[word]    <= !capture_half;
+        hi_valid[word]    <= 1'b1;
         word_open[word]   <= 1'b0;
       end else if (is_tail && read_start) begin
         word_filled[word] <= 1'b0;

@@ -74,11 +74,12 @@ scheme = "reset"
 from = ["rst_n", "rst_ring_n"]
 reason = "asynchronous assertion, release through two-flop synchronizers in each domain"
 
-# Gray pointers of the crossing FIFO and the commit status bit
+# Gray pointers of the crossing FIFO, its write side's reset release and the
+# commit status bit
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray*", "u_fifo.read_gray*", "u_config.commit_pending"]
-reason = "Gray-coded FIFO pointers and a level status bit, each through two flops"
+from = ["u_fifo.write_gray*", "u_fifo.read_gray*", "u_rst_fifo_ring.reset_sync2", "u_config.commit_pending"]
+reason = "Gray-coded FIFO pointers and two level bits, each through two flops"
 
 # FIFO words, read only behind the synchronized write pointer
 [[crossing]]
