@@ -105,7 +105,7 @@ set_max_delay 1000 -ignore_clock_latency -from $storage -to [get_clocks clk]
 set_false_path -hold -from $storage -to [get_clocks clk]
 
 # Crossing FIFO reset release, ring_clk to clk
-set fifo_release [get_cells u_rst_fifo_ring.reset_sync2*]
+set fifo_release [get_cells u_rst_fifo_ring.rst_n*]
 set release_sync [get_cells u_sync_fifo_release.data_sync1*]
 
 # Bound the write side's reset release to 1 ns, the functional clk period

@@ -78,7 +78,7 @@ reason = "asynchronous assertion, release through two-flop synchronizers in each
 # commit status bit
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray*", "u_fifo.read_gray*", "u_rst_fifo_ring.reset_sync2", "u_config.commit_pending"]
+from = ["u_fifo.write_gray*", "u_fifo.read_gray*", "u_rst_fifo_ring.rst_n", "u_config.commit_pending"]
 reason = "Gray-coded FIFO pointers and two level bits, each through two flops"
 
 # FIFO words, read only behind the synchronized write pointer
