@@ -39,14 +39,14 @@
       "+test=workload",
       "+test=stalls",
       "+test=reset_clk",
-      "+test=reset_ring",
+      "+test=reset_ring,reset_pulse",
       "+test=special",
       "+test=saturate",
       "+test=shared_edges",
       "+test=record_collide",
       "+test=ring_config",
       "+test=late_headers",
-      "+test=pause",
+      "+test=pause,drain",
       "+test=back_to_back"
     ]
   },

@@ -75,12 +75,20 @@ Limits, errors and mode changes
    * - L1
      - high
      - ``rst_ring_n`` alone cleared the FIFO's write pointer and not its read
-       pointer, so stale entries reached the configuration.
+       pointer, so stale entries reached the configuration. Later, a pulse
+       on either reset with no ring_clk edge inside cleared the read side
+       first, and the read side took the old write pointer and applied old
+       ring writes again (up to six writes old, or the configuration from
+       before a ``rst_n`` pulse).
      - Either reset clears both pointers, through a synchronizer in each
-       domain. Writes for the clk domain in reset are dropped and flagged.
-       The configuration is write-only.
-     - ``test=reset_clk``, ``test=reset_ring``, four-state reset simulation
-       on the final netlist (run record Signoff 1)
+       domain, and the read side leaves reset only after the write side has
+       left it, as seen through a two-flop clk synchronizer. Writes for the
+       clk domain in reset are dropped and flagged. The configuration is
+       write-only.
+     - ``test=reset_clk``, ``test=reset_ring``, ``test=reset_pulse`` (24
+       pulses on each reset alone, each after a burst of ring writes),
+       four-state reset simulation on the final netlist (run record
+       Signoff 1)
    * - L2
      - high
      - Synthesis-inserted clock gates kept the synchronous reset behind the
@@ -124,9 +132,14 @@ Budgets
      - A point through the queue SRAM arrived 3 to 4 cycles late, and the
        latency reached 37.
      - Both queues are bypassed when empty, the read side prefetches, and the
-       backlog limit follows from the pipeline depth.
-     - ``test=workload`` (one coefficient write bubble), goal
-       ``bench_max_patch_latency_cycles``
+       backlog limit follows from the pipeline depth. Every word in the queue
+       SRAM holds two points, so the queue drains at one point a cycle at any
+       limit (with half words it drained at about 0.8 a cycle under a limit
+       of 40).
+     - ``test=workload`` (one coefficient write bubble), ``test=drain``
+       (limit 40, 80 coefficient writes, then 2,000 cycles that must take
+       2,000 points, with the point backlog rule held for every patch),
+       goal ``bench_max_patch_latency_cycles``
    * - B2
      - medium
      - Tuning the depth to a cell count would add unused logic.

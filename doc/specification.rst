@@ -124,8 +124,15 @@ A reset of one domain alone has these effects:
 * Either reset clears both pointers of the crossing FIFO, so that the two
   sides never disagree about its contents. Each side takes its FIFO reset from
   a synchronizer in its own domain whose asynchronous clear is the AND of both
-  raw resets. A write that sits in the FIFO when either reset is asserted is
-  lost and sets no ``WRITE_DROPPED``.
+  raw resets. The read side stays in reset until the write side has left it,
+  as seen through a two-flop clk synchronizer, because the write pointer
+  clears only on a ring_clk edge. A write that sits in the FIFO when either
+  reset is asserted is lost and sets no ``WRITE_DROPPED``.
+
+A reset pulse of any width that the synchronizers' asynchronous clear takes
+resets its domain and the crossing FIFO, even when no edge of its own clock
+falls inside it, because each synchronizer holds its output low until the
+second edge of its clock after the pulse ends.
 
 Pipeline and latency
 --------------------
@@ -218,12 +225,12 @@ lowered by one.
 
 You can write a larger value through the ring, for example to absorb bursts in
 a mode where the scheduler's timer is longer, at the cost of the latency
-bound. Note that once points pass through the queue SRAM, its single port is
-busy in nearly every cycle, and the issue stage can then wait a few cycles for
-a prefetched word. In Closure 3's sign-off run, the bench's ``test=pause``
-run saw patch latencies up to 79 cycles over 231 patches under limits raised
-as far as 40, where the rule above gives 72 for a limit of 40. At the reset
-value points do not pass through the SRAM, and the rule is exact.
+bound. The rule above holds at any limit. The queue SRAM stores points in
+pairs, and its single port alternates writes and reads, so each read must
+return two points for the queue to drain at one point a cycle. A point whose
+partner is not taken at the pins therefore waits in the pairing register
+until the partner is taken, or until the SRAM is empty and it goes straight
+to the issue buffer. At the reset value points do not pass through the SRAM.
 
 Point buffer slots
 ~~~~~~~~~~~~~~~~~~
@@ -879,9 +886,15 @@ cells.
      - 5 ps
      - the same rerouted nets
    * - hold
-     - 6 ps
+     - 6 ps, repaired to 10 ps
      - hold inside a block reads 4 to 6 ps worse in flat timing at the top
-       than in the block alone
+       than in the block alone, and routing the die again moved release
+       1.1's worst hold endpoint from at least 6 ps to 2.3 ps
+
+The final database must keep 6 ps of hold at SS and FF in both modes. Each
+ECO round repairs to 10 ps and routes the die again, and a round that leaves
+less than 6 ps asks for another, three rounds at most.
+``scripts/check_hold_margin.tcl`` measures the margin on the final database.
 
 The ECO legalizes only new and changed cells. If it has changed nothing, the
 router's wires stand. Once it has changed anything, it takes out every signal

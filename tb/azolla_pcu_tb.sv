@@ -6,6 +6,7 @@ module azolla_pcu_tb;
 
   // Limits
   localparam int PATCH_LATENCY_MAX = 36;
+  localparam int PIPELINE_LATENCY = 27;
   localparam int RESET_BACKLOG_LIMIT = 7;
   localparam int RECORD_LATENCY_MAX = 5;
   localparam int RECORD_LATENCY = 4;
@@ -37,6 +38,9 @@ module azolla_pcu_tb;
   localparam int COMMIT_PENDING = 1;
 
   // Margins of the bench
+  // A coefficient write acts within one ring cycle and six clk cycles of the ring edge that takes it, which
+  // comes at most one ring cycle after the bench drives it.
+  localparam longint COEF_WRITE_REACH = 16;
   // Clk-domain writes land a few cycles after the ring edge that takes them, so wait well past that.
   localparam int WRITE_SETTLE_CYCLES = 20;
   // A point 0 accepted this long before a commit is driven has issued, with its backlog, before the copy.
@@ -121,11 +125,13 @@ module azolla_pcu_tb;
 
   // Case data
   logic [127:0] point_mem [0:PATCHES_MAX*9-1];
+  logic [95:0] scale_mem [0:7];
   logic [233:0] header_mem [0:PATCHES_MAX-1];
   logic [259:0] expect_mem [0:PATCHES_MAX-1];
   logic [31:0] config_mem [0:65];
   logic [67:0] coef_mem [0:255];
   string test = "";
+  string tests [$];
   int patch_count = 0;
   int set_count = 0;
   int mark = 0;
@@ -152,6 +158,7 @@ module azolla_pcu_tb;
 
   // Edge counters
   longint cycle = 0;
+  longint run_start = 0;
   int edges_in_reset = 0;
   int edges_since_release = 0;
   longint ring_cycle = 0;
@@ -160,11 +167,24 @@ module azolla_pcu_tb;
   bit clk_armed = 1'b0;
   bit ring_armed = 1'b0;
 
+  // Count assertions, so that a reset pulse with no clock edge inside still counts at the next edge
+  int clk_resets = 0;
+  int clk_resets_seen = 0;
+  int ring_resets = 0;
+  int ring_resets_seen = 0;
+
+  always @(negedge rst_n)
+    clk_resets++;
+
+  always @(negedge rst_ring_n)
+    ring_resets++;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (!rst_n) begin
+    clk_resets_seen <= clk_resets;
+    if (!rst_n || clk_resets != clk_resets_seen) begin
       edges_in_reset <= edges_in_reset + 1;
-      edges_since_release <= 0;
+      edges_since_release <= rst_n ? 1 : 0;
     end else begin
       edges_in_reset <= 0;
       if (edges_since_release < 1000)
@@ -174,9 +194,10 @@ module azolla_pcu_tb;
 
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
-    if (!rst_ring_n) begin
+    ring_resets_seen <= ring_resets;
+    if (!rst_ring_n || ring_resets != ring_resets_seen) begin
       ring_edges_in_reset <= ring_edges_in_reset + 1;
-      ring_edges_since_release <= 0;
+      ring_edges_since_release <= rst_ring_n ? 1 : 0;
     end else begin
       ring_edges_in_reset <= 0;
       if (ring_edges_since_release < 1000)
@@ -219,6 +240,11 @@ module azolla_pcu_tb;
   int ninth_limit [PATCHES_MAX];
   logic [3:0] match_mask [PATCHES_MAX];
   logic [63:0] observed_record [PATCHES_MAX];
+  logic [63:0] response_data [PATCHES_MAX];
+  bit response_done [PATCHES_MAX];
+  bit set_order_restart [PATCHES_MAX];
+  int scale_probe = -1;
+  string scale_probe_text = "";
   int status_queue [$];
 
   // Record bookkeeping by ID (-1 never written, -2 unknown after a reset)
@@ -318,6 +344,11 @@ module azolla_pcu_tb;
   longint last_accept = -10;
   int raised_latency_max = 0;
   int raised_patches = 0;
+  bit raised_bound = 1'b0;
+  int over_rule = 0;
+  int over_rule_excess = 0;
+  string over_rule_text = "";
+  longint coef_write_cycles [$];
 
   // Field access
   function automatic logic [9:0] header_id(int n);
@@ -346,7 +377,7 @@ module azolla_pcu_tb;
   endfunction
 
   function automatic bit in_clk_reset_window();
-    return !rst_n || edges_since_release < 2;
+    return !rst_n || clk_resets != clk_resets_seen || edges_since_release < 2;
   endfunction
 
   // Point sender
@@ -479,15 +510,37 @@ module azolla_pcu_tb;
     last_progress = cycle;
   endfunction
 
-  // Leave a patch under a raised limit out of the latency figure and hold it to no bound. The 36-cycle
-  // bound is given for the reset limit only, and with a deep backlog in the queue SRAM the issue stage
-  // can idle for a cycle while points wait.
+  // Leave a patch under a raised limit out of the latency figure, and hold it to the point backlog rule only
+  // in a run that sets raised_bound. The 36-cycle bound is given for the reset limit only, and with a deep
+  // backlog in the queue SRAM the issue stage can idle for a cycle while points wait.
   function automatic void note_raised_latency(int n);
     int latency;
+    int bound;
     latency = int'(cycle - ninth_cycle[n]);
     raised_patches++;
     if (latency > raised_latency_max)
       raised_latency_max = latency;
+
+    // Hold the point backlog rule where a run asks for it: the ninth point waits for the backlog below the
+    // limit, one cycle in the queue SRAM and one cycle for each coefficient write in its wait
+    bound = PIPELINE_LATENCY + ninth_limit[n] + 1 + coef_writes_between(ninth_cycle[n] - COEF_WRITE_REACH, cycle);
+    if (raised_bound && latency > bound) begin
+      if (over_rule == 0 || latency - bound > over_rule_excess) begin
+        over_rule_excess = latency - bound;
+        over_rule_text = $sformatf("patch %0d (ID %0d) took %0d cycles where the rule gives %0d", n, header_id(n),
+                                   latency, bound);
+      end
+      over_rule++;
+    end
+  endfunction
+
+  // Coefficient writes driven on the ring in a span of clk cycles
+  function automatic int coef_writes_between(longint first, longint last);
+    int count = 0;
+    foreach (coef_write_cycles[i])
+      if (coef_write_cycles[i] >= first && coef_write_cycles[i] <= last)
+        count++;
+    return count;
   endfunction
 
   // Status monitor
@@ -652,12 +705,21 @@ module azolla_pcu_tb;
       fail($sformatf("bench read ID %0d, whose record is unknown", request.id));
       return;
     end
+    response_data[n] = rec_rsp_data;
+    response_done[n] = 1'b1;
+    if (n == scale_probe) begin
+      check_scale();
+      scale_probe = -1;
+    end
     matched = matching_sets(n, rec_rsp_data);
     if (matched == '0) begin
       expected = "";
       for (int set = 0; set < set_count; set++)
         if (allowed_sets(n)[set])
           expected = {expected, $sformatf(" set %0d %h", set, expected_record(n, set))};
+      for (int set = 0; set < set_count; set++)
+        if (expected_record(n, set) === rec_rsp_data)
+          expected = {expected, $sformatf(", and it is the record under set %0d", set)};
       fail($sformatf("record of ID %0d (patch %0d, request in cycle %0d) is %h, expected%s", request.id, n,
                      request.accepted, rec_rsp_data, expected));
       return;
@@ -697,16 +759,17 @@ module azolla_pcu_tb;
     if (in_clk_reset_window() && (pt_ready || hdr_ready || rec_req_ready))
       fail($sformatf("ready high in reset: pt_ready %0d hdr_ready %0d rec_req_ready %0d", pt_ready, hdr_ready,
                      rec_req_ready));
-    if (!rst_n && edges_in_reset >= 1) begin
+    // The last clk edge fell in a reset, or came after a pulse with no edge inside
+    if (edges_in_reset >= 1) begin
       if (st_valid || rec_rsp_valid)
         fail("st_valid or rec_rsp_valid high after the first edge of a reset");
       if (!reset_flushed)
         flush_clk_domain();
       status_hold_armed = 1'b0;
       response_hold_armed = 1'b0;
-    end
-    if (rst_n)
+    end else begin
       reset_flushed = 1'b0;
+    end
   endfunction
 
   // First access on each port after a reset
@@ -835,6 +898,8 @@ module azolla_pcu_tb;
       if (ring_current.write && ring_current.addr == {NODE_ID, BACKLOG_LIMIT} &&
           int'(ring_current.data[7:0]) > limit_high)
         limit_high = int'(ring_current.data[7:0]);
+      if (ring_current.write && ring_current.addr == {NODE_ID, COEF_WRITE})
+        coef_write_cycles.push_back(cycle);
     end
     ring_in_valid = ring_current.valid;
     if (ring_current.valid) begin
@@ -852,7 +917,7 @@ module azolla_pcu_tb;
     bit status_read;
     if (!ring_armed)
       return;
-    if (!rst_ring_n && ring_edges_in_reset >= 1) begin
+    if (ring_edges_in_reset >= 1) begin
       if (ring_out_valid)
         fail("ring_out_valid high while the ring node is in reset");
       return;
@@ -1032,6 +1097,9 @@ module azolla_pcu_tb;
       ninth_limit[n] = RESET_BACKLOG_LIMIT;
       match_mask[n] = '0;
       observed_record[n] = '0;
+      response_data[n] = '0;
+      response_done[n] = 1'b0;
+      set_order_restart[n] = 1'b0;
     end
     for (int id = 0; id < 1024; id++) begin
       id_current[id] = -1;
@@ -1541,6 +1609,215 @@ module azolla_pcu_tb;
     drain();
   endtask
 
+  // Reset pulses with no edge of ring_clk inside: 24 on rst_ring_n alone (part A), then 24 on rst_n alone (part B)
+  localparam int PULSES = 24;
+  localparam int SCALES = 8;
+
+  // Find the VIEW_SX write whose record the probe patch of part A returned, which must be write 8, or write 7
+  // if 8 was lost to the reset
+  function automatic void check_scale();
+    int write = 0;
+    for (int index = 1; index <= SCALES; index++)
+      if (response_data[scale_probe] === scale_mem[index - 1][63:0])
+        write = index;
+    if (write == 0)
+      fail($sformatf("%s: patch %0d record %h is from none of the %0d VIEW_SX writes", scale_probe_text, scale_probe,
+                     response_data[scale_probe], SCALES));
+    else if (write < SCALES - 1)
+      fail($sformatf("%s: VIEW_SX write %0d of %0d in use, expected write %0d or %0d", scale_probe_text, write, SCALES,
+                     SCALES, SCALES - 1));
+    else
+      $display("[%0d] %s: VIEW_SX write %0d in use", cycle, scale_probe_text, write);
+  endfunction
+
+  // Send the next few patches, and wait for their statuses and records
+  task automatic send_patches(int count);
+    point_end = point_next + 9 * count;
+    header_end = header_next + count;
+    drain();
+  endtask
+
+  // Expect a status word of zero, and clear WRITE_DROPPED if it is set, so that each pulse is judged alone
+  task automatic expect_clear_status(string when);
+    logic [31:0] word;
+    read_status(word);
+    if (word !== '0) begin
+      fail($sformatf("STATUS %h %s, expected 0", word, when));
+      ring_write(STATUS, 32'h4);
+      ring_flush();
+    end
+  endtask
+
+  task automatic pulse_ring_reset(int pulse);
+    real offset;
+    real width;
+    int n;
+
+    // Commit the start-up scale, so that a lost commit later shows as none of the eight writes
+    ring_write(VIEW_SX, set_word(0, 0));
+    ring_write(CONFIG_COMMIT, 32'h1);
+    ring_flush();
+    wait_commit(0);
+
+    // Shift the FIFO slots that the eight writes take by rewriting y scale
+    repeat (pulse % SCALES)
+      ring_write(VIEW_SY, set_word(0, 1));
+    for (int index = 0; index < SCALES; index++)
+      ring_write(VIEW_SX, scale_mem[index][95:64]);
+    while (ring_queue.size() > 0 || !ring_current.valid)
+      wait_ring_cycles(1);
+
+    // Pulse after the edge that takes the eighth write, 0.1 to 1.7 ns later and 0.1 to 1.5 ns wide
+    offset = 0.1 + 0.2 * (pulse % 9);
+    width = 0.1 + 0.1 * ((7 * pulse) % 15);
+    @(posedge ring_clk);
+    #(offset * period);
+    rst_ring_n = 1'b0;
+    #(width * period);
+    rst_ring_n = 1'b1;
+
+    // Commit six ring cycles later, and check that this write was neither dropped nor flagged
+    wait_ring_cycles(6);
+    ring_write(CONFIG_COMMIT, 32'h1);
+    ring_flush();
+    wait_commit(0);
+    expect_clear_status($sformatf("after pulse A%0d and the commit that followed it", pulse));
+
+    // One patch shows the x scale in use, judged as its record arrives
+    n = point_next / 9;
+    set_order_restart[n] = 1'b1;
+    scale_probe = n;
+    scale_probe_text = $sformatf("pulse A%0d, %.1f ns after the edge and %.1f ns wide", pulse, offset, width);
+    send_patches(1);
+    if (scale_probe >= 0)
+      fail($sformatf("%s: no record read for patch %0d", scale_probe_text, n));
+  endtask
+
+  task automatic pulse_clk_reset(int pulse);
+    real offset;
+    real width;
+    int first;
+    int span;
+    string text;
+
+    // Commit set 0 and a limit of 1, and show both in use with one patch
+    write_set(0);
+    ring_write(CONFIG_COMMIT, 32'h1);
+    ring_write(BACKLOG_LIMIT, 32'd1);
+    ring_flush();
+    wait_commit(0);
+    wait_cycles(WRITE_SETTLE_CYCLES);
+    expect_clear_status($sformatf("before pulse B%0d, after the writes that followed the last reset", pulse));
+    set_order_restart[point_next / 9] = 1'b1;
+    limit_watch = 1;
+    send_patches(1);
+    limit_watch = -1;
+
+    // Pulse inside one high phase of ring_clk, 0.1 to 0.8 ns after its rising edge and 0.2 to 1.0 ns wide
+    offset = 0.1 + 0.1 * (pulse % 8);
+    width = 0.2 + 0.1 * ((5 * pulse) % 9);
+    first = point_next / 9;
+    resume_patch = first;
+    @(posedge ring_clk);
+    #(offset * period);
+    rst_n = 1'b0;
+    #(width * period);
+    rst_n = 1'b1;
+
+    // Offer four patches, a header and a record request from the first cycle after the reset
+    check_first_access = 1'b1;
+    first_point_open = 1'b1;
+    first_header_open = 1'b1;
+    first_request_open = 1'b1;
+    request_force = 1'b1;
+    point_end = 9 * (first + 4);
+    header_end = first + 4;
+    wait_cycles(12);
+    request_force = 1'b0;
+    if (check_first_access)
+      fail($sformatf("pulse B%0d: a port did not raise its ready within 12 cycles of the reset release", pulse));
+    drain();
+
+    // BACKLOG_LIMIT is back at 7, so no point waits, and every patch uses the reset values
+    text = $sformatf("pulse B%0d, %.1f ns after the ring edge and %.1f ns wide", pulse, offset, width);
+    span = int'(ninth_cycle[first + 3] - point0_cycle[first]) + 1;
+    if (span != 36)
+      fail($sformatf("%s: 36 points took %0d cycles after the reset, expected 36 at BACKLOG_LIMIT %0d", text, span,
+                     RESET_BACKLOG_LIMIT));
+    for (int n = first; n < first + 4; n++)
+      if (response_done[n] && response_data[n] === expected_record(n, 0))
+        fail($sformatf("%s: patch %0d used the viewport committed before the reset", text, n));
+    $display("[%0d] %s: 36 points in %0d cycles", cycle, text, span);
+  endtask
+
+  task automatic run_reset_pulse();
+    $readmemh({"tests/cases/", test, "_scales.hex"}, scale_mem);
+    for (int pulse = 0; pulse < PULSES; pulse++)
+      pulse_ring_reset(pulse);
+    for (int pulse = 0; pulse < PULSES; pulse++)
+      pulse_clk_reset(pulse);
+
+    // The writes after the last pulse set no sticky bit
+    write_set(0);
+    ring_write(CONFIG_COMMIT, 32'h1);
+    ring_flush();
+    wait_commit(0);
+    expect_clear_status("after the writes that followed the last pulse");
+  endtask
+
+  // Drain at a raised limit
+  localparam int DRAIN_LIMIT = 40;
+  localparam int DRAIN_COEF_WRITES = 80;
+  localparam int DRAIN_WINDOW_CYCLES = 2000;
+
+  task automatic run_drain();
+    int entry;
+    int stalls;
+    raised_bound = 1'b1;
+    request_extra_percent = 10;
+    ring_write(BACKLOG_LIMIT, DRAIN_LIMIT);
+    ring_flush();
+    wait_cycles(WRITE_SETTLE_CYCLES);
+    start_traffic();
+    wait_points(9 * 4);
+
+    // Fill the backlog to the limit with coefficient writes of an entry's own value, one a ring cycle
+    entry = int'(point_mem[point_next][22:15]);
+    ring_write(COEF_DATA0, coef_mem[entry][31:0]);
+    ring_write(COEF_DATA1, coef_mem[entry][63:32]);
+    ring_write(COEF_DATA2, {28'b0, coef_mem[entry][67:64]});
+    repeat (DRAIN_COEF_WRITES)
+      ring_write(COEF_WRITE, entry);
+    ring_flush();
+    wait_cycles(WRITE_SETTLE_CYCLES);
+    stalls = backlog_stalls;
+    $display("[%0d] %0d coefficient writes of entry %0d done, pt_ready low for the backlog in %0d cycles", cycle,
+             DRAIN_COEF_WRITES, entry, stalls);
+    if (stalls == 0)
+      fail($sformatf("the backlog never reached BACKLOG_LIMIT %0d", DRAIN_LIMIT));
+
+    // Count the points taken in a window with no ring write and a point offered in every cycle
+    window_start = cycle + 1;
+    window_end = window_start + DRAIN_WINDOW_CYCLES;
+    $display("[%0d] drain window opens", cycle);
+    while (cycle <= window_end) begin
+      wait_cycles(100);
+      $display("[%0d] %0d points taken in the window so far", cycle, window_points);
+    end
+    $display("[%0d] drain window closes: %0d points taken in %0d cycles", cycle, window_points, DRAIN_WINDOW_CYCLES);
+    if (window_broken)
+      fail("pt_valid dropped inside the drain window");
+    if (window_points != DRAIN_WINDOW_CYCLES)
+      fail($sformatf("%0d points taken in the %0d-cycle drain window under BACKLOG_LIMIT %0d, expected one a cycle",
+                     window_points, DRAIN_WINDOW_CYCLES, DRAIN_LIMIT));
+    drain();
+    $display("%0d patches under BACKLOG_LIMIT %0d, latency up to %0d cycles", raised_patches, DRAIN_LIMIT,
+             raised_latency_max);
+    if (over_rule > 0)
+      fail($sformatf("%0d of %0d patches under BACKLOG_LIMIT %0d break the point backlog rule, by up to %0d: %s",
+                     over_rule, raised_patches, DRAIN_LIMIT, over_rule_excess, over_rule_text));
+  endtask
+
   // Checks at the end of a run
   task automatic final_checks();
     int current;
@@ -1567,7 +1844,9 @@ module azolla_pcu_tb;
         continue;
       end
 
-      // One whole set, switched in order
+      // One whole set, switched in order, and in a new order from a patch that a run marks
+      if (set_order_restart[n])
+        current = 0;
       chosen = -1;
       for (int set = SETS_MAX - 1; set >= current; set--)
         if (match_mask[n][set])
@@ -1610,8 +1889,8 @@ module azolla_pcu_tb;
   initial begin
     forever begin
       wait_cycles(100);
-      if (cycle > WATCHDOG_CYCLES) begin
-        $display("BENCH FAIL: watchdog, %0d cycles", cycle);
+      if (cycle - run_start > WATCHDOG_CYCLES) begin
+        $display("BENCH FAIL: watchdog, %0d cycles in %s", cycle - run_start, test);
         $finish;
       end
       if (clk_armed && cycle - last_progress > STALL_CYCLES) begin
@@ -1622,43 +1901,149 @@ module azolla_pcu_tb;
     end
   end
 
+  // Bench state that a run changes, back to its start for the next run in the list
+  task automatic clear_run_state();
+    point_end = 0;
+    point_gap_percent = 0;
+    point_drop_percent = 0;
+    pause_after_ninth = 0;
+    pause_plan_start = -1;
+    pause_plan_end = -1;
+    header_policy = HEADERS_LEAD;
+    header_end = 0;
+    header_gap_percent = 0;
+    header_trail_min = 0;
+    header_trail_max = 0;
+    header_delay_max = 0;
+    header_force = 1'b0;
+    request_gap_percent = 0;
+    request_delay_max = 8;
+    request_extra_percent = 0;
+    request_force = 1'b0;
+    ring_gap_percent = 0;
+    status_queue.delete();
+    recent_status.delete();
+    request_todo.delete();
+    request_pending.delete();
+    request_current = 0;
+    known_ids.delete();
+    ring_queue.delete();
+    ring_junk = 1'b0;
+    ring_sent = 0;
+    ring_checked = 0;
+    point_next = 0;
+    point_taken = 1'b0;
+    pause_left = 0;
+    pause_armed = 1'b0;
+    header_next = 0;
+    header_taken = 1'b0;
+    header_wait = -1;
+    header_trail = TRAIL_UNSET;
+    request_taken = 1'b0;
+    resume_patch = 0;
+    reset_flushed = 1'b0;
+    headers_held = 0;
+    statuses_seen = 0;
+    responses_seen = 0;
+    collisions_seen = 0;
+    old_at_boundary = 0;
+    new_at_boundary = 0;
+    ninth_waits = 0;
+    backlog_stalls = 0;
+    pending_seen = 1'b0;
+    window_start = -1;
+    window_end = -1;
+    window_points = 0;
+    window_broken = 1'b0;
+    status_hold_armed = 1'b0;
+    response_hold_armed = 1'b0;
+    check_first_access = 1'b0;
+    first_point_open = 1'b0;
+    first_header_open = 1'b0;
+    first_request_open = 1'b0;
+    low_request_ready.delete();
+    header_ready_low_before = 1'b0;
+    limit_high = RESET_BACKLOG_LIMIT;
+    limit_watch = -1;
+    watch_accepts = 0;
+    watch_offered = 0;
+    last_accept = -10;
+    raised_latency_max = 0;
+    raised_patches = 0;
+    raised_bound = 1'b0;
+    scale_probe = -1;
+    over_rule = 0;
+    over_rule_excess = 0;
+    over_rule_text = "";
+    coef_write_cycles.delete();
+  endtask
+
+  // Split +test=NAME,NAME into runs that follow one another, each from its own start-up
+  function automatic void read_tests();
+    string list;
+    int from;
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    from = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        tests.push_back(list.substr(from, index - 1));
+        from = index + 1;
+      end
+  endfunction
+
   initial begin
     int seed;
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
+    read_tests();
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    clear_bookkeeping();
-    load_case();
-    @(posedge clk);
-    start_up();
-    last_progress = cycle;
-    $display("[%0d] %s: traffic starts", cycle, test);
-    case (test)
-      "workload": run_workload();
-      "stalls": run_stalls();
-      "reset_clk": run_reset_clk();
-      "reset_ring": run_reset_ring();
-      "special": run_special();
-      "saturate": run_saturate();
-      "shared_edges": run_shared_edges();
-      "record_collide": run_record_collide();
-      "ring_config": run_ring_config();
-      "late_headers": run_late_headers();
-      "pause": run_pause();
-      "back_to_back": run_back_to_back();
-      default: fail($sformatf("no run named %s", test));
-    endcase
-    final_checks();
+    foreach (tests[index]) begin
+      test = tests[index];
+
+      // Disarm the monitors while the next run starts from reset
+      if (index > 0) begin
+        ring_flush();
+        clk_armed = 1'b0;
+        ring_armed = 1'b0;
+        clear_run_state();
+      end
+      clear_bookkeeping();
+      load_case();
+      @(posedge clk);
+      run_start = cycle;
+      start_up();
+      last_progress = cycle;
+      $display("[%0d] %s: traffic starts", cycle, test);
+      case (test)
+        "workload": run_workload();
+        "stalls": run_stalls();
+        "reset_clk": run_reset_clk();
+        "reset_ring": run_reset_ring();
+        "special": run_special();
+        "saturate": run_saturate();
+        "shared_edges": run_shared_edges();
+        "record_collide": run_record_collide();
+        "ring_config": run_ring_config();
+        "late_headers": run_late_headers();
+        "pause": run_pause();
+        "back_to_back": run_back_to_back();
+        "reset_pulse": run_reset_pulse();
+        "drain": run_drain();
+        default: fail($sformatf("no run named %s", test));
+      endcase
+      final_checks();
+      $display("[%0d] %s: %0d statuses, %0d record reads, %0d ring packets", cycle, test, statuses_seen,
+               responses_seen, ring_checked);
+      if (test == "workload") begin
+        $display("FIGURE points_per_kcycle %0d", window_points * 1000 / int'(window_end - window_start));
+        $display("FIGURE window_start_ns %0d", $rtoi(window_start_ns + 0.999));
+        $display("FIGURE window_end_ns %0d", $rtoi(window_end_ns));
+      end
+      if (test == "drain")
+        $display("FIGURE drain_points_taken %0d", window_points);
+    end
 
     // Report
-    $display("[%0d] %s: %0d statuses, %0d record reads, %0d ring packets", cycle, test, statuses_seen,
-             responses_seen, ring_checked);
-    if (test == "workload") begin
-      $display("FIGURE points_per_kcycle %0d", window_points * 1000 / int'(window_end - window_start));
-      $display("FIGURE window_start_ns %0d", $rtoi(window_start_ns + 0.999));
-      $display("FIGURE window_end_ns %0d", $rtoi(window_end_ns));
-    end
     $display("FIGURE patch_latency_cycles %0d", patch_latency_max);
     $display("FIGURE record_latency_cycles %0d", record_latency_max);
     if (errors == 0)

@@ -82,6 +82,7 @@ class Run:
         self.table_entry = 0
         self.free_ids = list(range(1024))
         self.random.shuffle(self.free_ids)
+        self.scales = []
 
     def new_id(self):
         return self.free_ids.pop()
@@ -261,9 +262,12 @@ class Run:
         words[65] = self.table_entry
         config_lines = [f"{word:08x}" for word in words]
 
-        # Write the four files
-        for suffix, lines in (("points", point_lines), ("headers", header_lines),
-                              ("expect", expect_lines), ("config", config_lines)):
+        # Write the four files, and the x scales of a run that names them
+        files = [("points", point_lines), ("headers", header_lines), ("expect", expect_lines),
+                 ("config", config_lines)]
+        if self.scales:
+            files.append(("scales", [f"{scale:08x}{record:016x}" for scale, record in self.scales]))
+        for suffix, lines in files:
             path = CASES / f"{self.name}_{suffix}.hex"
             path.write_text(BANNER + "\n" + "\n".join(lines) + "\n")
         print(f"{self.name}: {len(self.patches)} patches, {survivors} visible, "
@@ -661,17 +665,60 @@ def back_to_back(table):
     return run
 
 
+def reset_pulse(table):
+    # Part A: each pulse on rst_ring_n follows eight VIEW_SX writes of the scales below, and one patch of
+    # the same shape then shows which scale the commit took. Set 1 has the seventh scale, set 2 the eighth.
+    # Part B: each pulse on rst_n follows a commit of set 0, which one patch shows in use, and four patches
+    # must then use set 3, the reset values.
+    run = Run("reset_pulse")
+    scales = [f32(150.0 + 100.0 * n) for n in range(8)]
+    run.sets = [SCREEN_SET, dict(SCREEN_SET, sx=scales[6]), dict(SCREEN_SET, sx=scales[7]), DEFAULT_SET]
+    probe = run.visible_points(size=0.08, centre=(0.1, -0.2))
+    hull = [NAN] * 6
+    for _ in range(24):
+        run.add(probe, run.header(bound=0, hull=hull), 0b0110)
+    header = run.patches[0]["header"]
+    for scale in scales:
+        run.scales.append((scale, pcu_model.patch_record(probe, header, dict(SCREEN_SET, sx=scale), table)[1]))
+    records = {record for _, record in run.scales}
+    records.add(pcu_model.patch_record(probe, header, SCREEN_SET, table)[1])
+    if len(records) != len(scales) + 1:
+        raise SystemExit("reset_pulse: two x scales give one record")
+    for n in range(5 * 24):
+        while True:
+            points = run.visible_points(size=run.random.choice([0.08, 0.25]))
+            header = run.header(hull=hull)
+            before = pcu_model.patch_record(points, header, SCREEN_SET, table)[1]
+            after = pcu_model.patch_record(points, header, DEFAULT_SET, table)[1]
+            if before != after:
+                break
+        run.add(points, header, 0b0001 if n % 5 == 0 else 0b1000)
+    return run
+
+
+def drain(table):
+    run = Run("drain")
+    for _ in range(300):
+        run.random_patch()
+    return run
+
+
 RUNS = [workload, stalls, reset_clk, reset_ring, special, saturate, shared_edges, record_collide,
-        ring_config, late_headers, pause, back_to_back]
+        ring_config, late_headers, pause, back_to_back, reset_pulse, drain]
 
 
 def main():
     print(f"reading {TABLE.relative_to(ROOT)}")
     table = read_table()
 
-    # Build and write every run
+    # Build and write every run, or the runs named on the command line
+    names = sys.argv[1:]
+    unknown = set(names) - {build.__name__ for build in RUNS}
+    if unknown:
+        raise SystemExit(f"no run named {', '.join(sorted(unknown))}")
     for build in RUNS:
-        build(table).write(table)
+        if not names or build.__name__ in names:
+            build(table).write(table)
     print("cases written to tests/cases")
     return 0
 
