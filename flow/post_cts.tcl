@@ -23,7 +23,8 @@ proc add_clock_buffer {master_name input_net clock_pins location buffer_name net
 }
 
 # Find the leaf buffers of the ungated clk tree, those that drive register
-# clock pins directly
+# clock pins directly. The tree builder's dummy loads, some of them buffers,
+# have no output net and are passed over.
 set leaves {}
 set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending]} {
@@ -35,7 +36,10 @@ while {[llength $pending]} {
     }
     set master [[$iterm getInst] getMaster]
     if {[string match BUF* [$master getName]]} {
-      lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
     } elseif {[$master isSequential] && ![$master isBlock] && [$master findMTerm GCLK] eq "NULL"} {
       set drives_registers 1
     }
@@ -258,15 +262,21 @@ foreach pass {1 2} {
     dict for {net clock_pins} $late {
       set leaf [[$net getFirstOutput] getInst]
       set parent [[[$leaf findITerm A] getNet] getFirstOutput]
-      if {[llength $clock_pins] == [llength [clock_loads $net]]} {
-        puts "Clock tree, pass $pass: [llength $clock_pins] late registers are all of [$leaf getName]'s loads and stay"
-        continue
-      }
       if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
         puts "Clock tree, pass $pass: [llength $clock_pins] late registers behind [$leaf getName] have no buffer two stages up and stay"
         continue
       }
       set parent [$parent getInst]
+
+      # Hang a leaf whose loads are all late on its parent's input net, so
+      # that it skips the parent's stage
+      if {[llength $clock_pins] == [llength [clock_loads $net]]} {
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect [[$parent findITerm A] getNet]
+        puts "Clock tree, pass $pass: [llength $clock_pins] late registers are all of [$leaf getName]'s loads, so it moves up beside [$parent getName]"
+        continue
+      }
       set location [late_buffer_location [$parent getLocation] $clock_pins]
       add_clock_buffer [[$parent getMaster] getName] [[$parent findITerm A] getNet] $clock_pins \
         $location clkbuf_late_${clock}_${pass}_$count clknet_late_${clock}_${pass}_$count
