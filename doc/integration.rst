@@ -12,10 +12,9 @@ specification gives what the ports do, cycle by cycle.
 
 The block is signed off, and release 1.1 ships the views of its database.
 The figures below come from the run record Release 1.1, one ``make
-signoff`` on a clean checkout at commit 183e0ac, and each table names its
+signoff`` on a clean checkout at commit 007e213, and each table names its
 run and the script or report that gives it. Release 1.1 keeps release
-1.0's pins, outline and limits; ``scripts/pin_map.py`` gave the same pins
-on both databases.
+1.0's outline, pin edges and limits.
 
 Views
 -----
@@ -45,6 +44,10 @@ database and checks each one. Note these points when you read them:
   of extraction rules. Only the cell delays differ between the corners.
 * Release 1.1's sign-off run passed every check on this GDS and database,
   DRC, LVS, the routing check, setup, hold, slew and fanout included.
+* Hold inside the block keeps at least 9.1 ps at FF and 15.6 ps at SS in
+  ``func``, and 10.0 ps at FF in ``shift``. The specification asks for
+  6 ps, because hold inside a block reads 4 to 6 ps worse in flat timing at
+  the top than in the block alone.
 
 Pins
 ----
@@ -54,9 +57,12 @@ to, and the clock, reset, ring and scan pins are on the south edge. The
 positions below are the span of each group along its edge, in um from the
 die's south-west corner (y on the west and east edges, x on the north and
 south edges). The bits of a bus are ordered by placement, not by index, so
-take each pin's position from the LEF.
+take each pin's position from the LEF. The flow fixes the region of each
+group on its edge and places the pins inside it by the netlist, so the
+positions move when the netlist changes. Release 1.1's positions differ
+from release 1.0's, on the same edges.
 
-.. list-table:: Signal pins by edge (Closure 3 and Release 1.1, ``scripts/pin_map.py``)
+.. list-table:: Signal pins by edge (Release 1.1, ``scripts/pin_map.py``)
    :header-rows: 1
 
    * - edge
@@ -69,8 +75,8 @@ take each pin's position from the LEF.
      - 53.96 to 67.60
    * - west
      - ``pt_valid``, ``pt_ready``, ``hdr_valid``, ``hdr_ready``
-     - M6
-     - 84.50 to 85.01
+     - M4
+     - 66.06 to 66.35
    * - west
      - ``pt_x``, ``pt_y``, ``pt_z``, ``pt_w``
      - M4
@@ -87,11 +93,11 @@ take each pin's position from the LEF.
      - ``rec_req_valid``, ``rec_req_ready``, ``rec_req_id``,
        ``rec_rsp_valid``
      - M6
-     - 110.10 to 112.78
+     - 106.00 to 112.40
    * - east
      - ``rec_rsp_data``
      - M4, M6
-     - 111.38 to 117.90
+     - 112.02 to 123.56
    * - south
      - ``scan_out``, ``scan_en``, ``scan_in``
      - M5
@@ -102,18 +108,18 @@ take each pin's position from the LEF.
      - 107.34
    * - south
      - ``ring_node_id``, ``ring_in_*``, ``ring_out_*``
-     - M5, M7
-     - 109.36 to 135.47
-   * - south
-     - ``rst_ring_n``, ``rst_n``
      - M5
-     - 112.81 to 113.29
+     - 109.36 to 119.34
+   * - south
+     - ``rst_n``, ``rst_ring_n``
+     - M5
+     - 112.04 to 114.35
    * - south
      - ``ring_clk``
      - M5
-     - 114.06
+     - 119.44
 
-.. list-table:: Pin shapes and least pitch (Closure 3 and Release 1.1, ``scripts/pin_map.py``)
+.. list-table:: Pin shapes and least pitch (Release 1.1, ``scripts/pin_map.py``)
    :header-rows: 1
 
    * - layer
@@ -123,24 +129,19 @@ take each pin's position from the LEF.
      - least pitch (um)
    * - M4
      - west, east
-     - 301
+     - 316
      - 0.024 x 0.084
      - 0.096
    * - M6
      - west, east
-     - 142
+     - 127
      - 0.032 x 0.069
      - 0.128
    * - M5
      - north, south
-     - 170
+     - 184
      - 0.024 x 0.084
      - 0.096
-   * - M7
-     - south
-     - 14
-     - 0.032 x 0.069
-     - 0.128
 
 Power and grid
 --------------
@@ -150,7 +151,7 @@ that run the height of the core, and the two nets alternate 3.6 um apart.
 You connect to them from above or by continuing the straps in your own grid
 at the same pitch and offset.
 
-.. list-table:: Supply pins (Closure 3 and Release 1.1, ``scripts/pin_map.py``)
+.. list-table:: Supply pins (Release 1.1, ``scripts/pin_map.py``)
    :header-rows: 1
 
    * - net
@@ -212,32 +213,32 @@ registers, that is, one mean arrival after it reaches the block's clock pin.
      - port registers, min to max (ps)
    * - ``clk``
      - SS
-     - 11,307
-     - 294.0
-     - 335.8
-     - 379.4
-     - 316.9 to 358.7
+     - 11,245
+     - 278.7
+     - 325.5
+     - 399.6
+     - 316.0 to 340.6
    * - ``clk``
      - FF
-     - 11,307
-     - 177.8
-     - 203.2
-     - 226.6
-     - 192.5 to 217.1
+     - 11,245
+     - 170.4
+     - 195.3
+     - 249.1
+     - 190.1 to 209.8
    * - ``ring_clk``
      - SS
      - 376
-     - 120.0
-     - 122.9
-     - 129.4
-     - 120.0 to 129.4
+     - 120.4
+     - 122.7
+     - 126.0
+     - 120.4 to 126.0
    * - ``ring_clk``
      - FF
      - 376
-     - 70.8
-     - 73.1
-     - 77.0
-     - 70.8 to 77.0
+     - 71.0
+     - 72.9
+     - 74.7
+     - 71.0 to 74.7
 
 The Liberty models also carry a range for each clock pin
 (``min_clock_tree_path`` and ``max_clock_tree_path``). Balance against the
@@ -251,8 +252,8 @@ may use. It counts from the clock edge at the mean arrival of the table
 above, which is the mean over every register of that clock, the SRAMs left
 out. The hand-off SDC writes in the arrival at the register nearest that
 mean, derated late for maximum delays and early for minimum delays (at SS
-for ``clk`` in release 1.1, 358.8 and 312.9 ps around a mean of 335.8 ps at
-SS, and 216.9 and 189.5 ps around 203.2 ps at FF). The
+for ``clk`` in release 1.1, 348.8 and 302.2 ps around a mean of 325.5 ps at
+SS, and 208.6 and 182.1 ps around 195.3 ps at FF). The
 block's port registers lie within 30 ps of that mean. An input budget runs
 from that edge to the data at the block's pin, and an output budget runs
 from the block's pin to your capturing register, setup included. Every
@@ -440,14 +441,14 @@ table.
      - ``scan_in[0]``, ``scan_out[0]``
      - ring_clk
      - 372
-   * - 3, 5 to 9, 15, 21, 22, 25, 28, 30
+   * - 3, 5 to 9, 15, 17, 21, 25, 28, 30
      - ``scan_in[n]``, ``scan_out[n]``
      - clk
-     - 364
-   * - 1, 2, 4, 10 to 14, 16 to 20, 23, 24, 26, 27, 29, 31
+     - 362
+   * - 1, 2, 4, 10 to 14, 16, 18 to 20, 22 to 24, 26, 27, 29, 31
      - ``scan_in[n]``, ``scan_out[n]``
      - clk
-     - 365, output inverted
+     - 363, output inverted
 
 ``scripts/scan_shift.py`` shifts a pattern through every chain of
 release 1.1's netlist, and all 32 passed with no error.
@@ -469,7 +470,7 @@ figure is the average over the measurement window at full traffic, from
    * - part
      - power (mW)
    * - total
-     - 49.7
+     - 49.5
    * - SRAMs, all eight
      - 22.7
    * - clock tree
@@ -477,7 +478,7 @@ figure is the average over the measurement window at full traffic, from
    * - registers
      - 9.1
    * - logic
-     - 10.5
+     - 10.2
    * - leakage, included above
      - 1.2
 
@@ -492,11 +493,7 @@ figure therefore shows the drop inside the block from its pins. Your grid's
 drop up to the M9 pins adds to it, and the two levels must share the drop
 budget.
 
-In release 1.1 sign-off's IR check read 0.72% (5.03 mV) on the worse rail
-and passed. The table below, by rail and place, is Closure 3's; release
-1.1's ir report was not broken down here.
-
-.. list-table:: Static IR drop (Closure 3, sign-off ir report)
+.. list-table:: Static IR drop (Release 1.1, sign-off ir report)
    :header-rows: 1
 
    * - rail
@@ -504,12 +501,12 @@ and passed. The table below, by rail and place, is Closure 3's; release
      - worst place
      - limit
    * - ``VDD``
-     - 0.69% (4.85 mV)
-     - clock buffer ``clkbuf_0_u_project.gclk_r1``, (61.40, 95.85) um
+     - 0.68% (4.73 mV)
+     - SRAM clock buffer ``clkbuf_sram_u_batch1``, (185.87, 170.37) um
      - 3%
    * - ``VSS``
-     - 0.50% (3.49 mV)
-     - clock buffer ``clkbuf_4_10_0_clk_regs``, (70.96, 147.42) um
+     - 0.75% (5.28 mV)
+     - late clock buffer ``clkbuf_late_clk_1_18``, (100.28, 127.98) um
      - 3%
 
 Estimates

@@ -888,8 +888,9 @@ cells.
    * - hold
      - 6 ps, repaired to 10 ps
      - hold inside a block reads 4 to 6 ps worse in flat timing at the top
-       than in the block alone, and routing the die again moved release
-       1.1's worst hold endpoint from at least 6 ps to 2.3 ps
+       than in the block alone, and routing the die again moved the worst
+       hold endpoint of release 1.1's candidate from at least 6 ps to
+       2.3 ps
 
 The final database must keep 6 ps of hold at SS and FF in both modes. Each
 ECO round repairs to 10 ps and routes the die again, and a round that leaves

@@ -356,7 +356,7 @@ the figure.
      - 12,154
      -
      - Release 1.1, first build
-   * - release 1.1, global route
+   * - release 1.1 candidate, global route
      - 183e0ac
      - global route
      - +2.5
@@ -366,8 +366,8 @@ the figure.
      -
      - 12,153
      -
-     - Release 1.1
-   * - release 1.1, ECO
+     - Release 1.1, candidate
+   * - release 1.1 candidate, ECO
      - 183e0ac
      - ECO, the die routed again from its guides
      - +19.6 (extracted)
@@ -377,8 +377,8 @@ the figure.
      - 0
      -
      -
-     - Release 1.1
-   * - release 1.1, sign-off
+     - Release 1.1, candidate
+   * - release 1.1 candidate, sign-off
      - 183e0ac
      - full sign-off run with ``--record`` on the ECO's database
      - +19.6
@@ -388,8 +388,8 @@ the figure.
      - 0, deck 0
      - 12,154
      - 55.4%
-     - Release 1.1
-   * - release 1.1, release
+     - Release 1.1, candidate
+   * - release 1.1 candidate, release
      - 183e0ac
      - ``--release`` run on the same database
      - +19.6
@@ -399,4 +399,59 @@ the figure.
      - 0, deck 0
      - 12,154
      - 55.4%
+     - Release 1.1, candidate
+   * - release 1.1, tree stage trial
+     - 30d299a
+     - tree stage, run by hand past the dummy-load stop; port registers 46.2 ps from the mean
+     - -1.2
+     - -1.2
+     - +8.2
+     -
+     -
+     - 12,003
+     -
+     - Release 1.1
+   * - release 1.1, global route
+     - 007e213
+     - global route
+     - +0.2
+     - 0
+     - +9.6
+     - 0
+     -
+     - 12,015
+     -
+     - Release 1.1
+   * - release 1.1, ECO
+     - 007e213
+     - ECO, one round, the die routed again from its guides
+     - +24.7 (extracted)
+     - 0
+     - +9.1 (extracted; SS +15.6)
+     -
+     - 0
+     -
+     -
+     - Release 1.1
+   * - release 1.1, sign-off
+     - 007e213
+     - full sign-off run with ``--record`` on the ECO's database
+     - +24.7
+     - 0
+     - +9.1 (TT +16.4, SS +15.6)
+     - 0
+     - 0, deck 0
+     - 12,026
+     - 55.0%
+     - Release 1.1
+   * - release 1.1, release
+     - e80f275
+     - ``--release`` run on the same database
+     - +24.7
+     - 0
+     - +9.1 (TT +16.4, SS +15.6)
+     - 0
+     - 0, deck 0
+     - 12,026
+     - 55.0%
      - Release 1.1

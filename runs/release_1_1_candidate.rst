@@ -1,5 +1,5 @@
-Release 1.1
-===========
+Release 1.1, candidate
+======================
 
 This is the clean run of release 1.1's candidate database. A fresh clone at commit
 183e0ac, with ``build/`` linked to an empty folder, ran one ``make
@@ -131,11 +131,11 @@ The ECO's router counted 16,194, 1,509, 648, 5 and 0 violations, with no
 DRT-1231. Fill, the final report and the GDS ended at about 19:00. The
 worst hold after the ECO, +2.3 ps at SS and +4.2 ps at FF, lies under the
 ECO's 6 ps margin but above zero: the reroute moves other wires too, and the
-ECO repairs only once. The final database is drawn in ``release_1_1.png`` by
+ECO repairs only once. The final database is drawn in ``release_1_1_candidate.png`` by
 ``scripts/layout_picture.py`` at 600 pixels: flops coloured by unit, other
 cells grey, SRAMs dark grey with their pin edge in yellow.
 
-.. image:: release_1_1.png
+.. image:: release_1_1_candidate.png
 
 Sign-off run
 ------------

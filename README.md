@@ -8,61 +8,59 @@ tessellation factors, and writes a 64-bit record that the tessellator reads in
 the second pass. It is one flat hard macro, `azolla_pcu`, in ASAP7 at
 1.0 GHz, with eight SRAM macros.
 
-**Release 1.0 is signed off; release 1.1 is not yet released.** Release 1.0
-is commit 6369bf3 (see Releases). For release 1.1, one `make signoff` on a
-clean checkout of commit 183e0ac built a database that the sign-off command
-passes in full (`SIGNOFF PASS`), with 1,215 hold repair cells against
-release 1.0's 12,551 and every own script passing (run record Release 1.1).
-That `make signoff` still ended with status 2: the views' self-test, which
-must see the netlist check fail on a copy with one unknown cell, found no
-BUFx2_ASAP7_75t_R to rename, because release 1.1 has no BUFx2 hold cells,
-so the broken copy was not broken and the constraint checks after it did
-not run. The Makefile now breaks the first cell of any kind. Release 1.1 is
-declared only after one clean `make signoff` at that fixed commit and
-`--release` on its database.
+**Release 1.1 is signed off.** It is commit e80f275 (see Releases). One
+`make signoff` on a clean checkout of commit 007e213, which differs from it
+only in the pending list and `runs/signoff.csv`, rebuilt the block from
+synthesis to GDS, and the sign-off command passed it in full and then with
+`--release` at e80f275 (`SIGNOFF PASS`), with every own script passing (run
+record Release 1.1). Against release 1.0 it has 1,334 hold repair cells instead of
+12,551, keeps the 6 ps hold margin that flat timing at the top needs, and
+repairs two RTL defects: the crossing FIFO's reset after a short pulse, and
+the point queue's drain rate at a raised `BACKLOG_LIMIT`.
 
 ![Release 1.1, the released database: flops coloured by unit, other cells grey, SRAMs dark grey with their pin edge in yellow](runs/release_1_1.png)
 
 ## Targets and results
 
-The table is release 1.1's candidate database. Each figure names the
-commit and the run that produced it. The run is one `make signoff` on a
-clean checkout at commit 183e0ac, recorded in the run record Release 1.1 in
-`runs/`. It rebuilt every stage from synthesis to GDS, the post-route ECO
-included, ran the sign-off command in full and then the views and the
-project's own scripts; of the views, the constraint checks did not run
-(see above).
-Timing figures that involve the SRAMs rest on their typical-only Liberty,
-so they are estimates.
+The table is release 1.1's database. Each figure names the commit and the
+run that produced it. The run is one `make signoff` on a clean checkout at
+commit 007e213, recorded in the run record Release 1.1 in `runs/`. It
+rebuilt every stage from synthesis to GDS, the post-route ECO included, ran
+the sign-off command in full, and then the views and the project's own
+scripts. The `--release` run followed on the same database at commit
+e80f275, which differs from 007e213 only in `tb/pending` and
+`runs/signoff.csv`. Timing figures that involve the SRAMs rest on their
+typical-only Liberty, so they are estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| throughput | 1 point per cycle | 1000 points per 1000 cycles | 183e0ac, Release 1.1 (bench, `test=workload`) |
-| patch latency | at most 36 cycles from the ninth point | 35 at most over all bench runs on RTL, 28 on the final netlist (own script) | 183e0ac, Release 1.1 |
-| record latency | at most 5 cycles | 5 on RTL and 5 on the final netlist, collisions included | 183e0ac, Release 1.1 |
+| throughput | 1 point per cycle | 1000 points per 1000 cycles; 2,000 points in 2,000 cycles with `BACKLOG_LIMIT` 40 and the queue SRAM in use | 007e213, Release 1.1 (bench, `test=workload`, `test=drain`) |
+| patch latency | at most 36 cycles from the ninth point | 35 at most over all bench runs on RTL, 28 on the final netlist (own script); the point backlog rule held for every patch at a limit of 40 | 007e213, Release 1.1 |
+| record latency | at most 5 cycles | 5 on RTL and 5 on the final netlist, collisions included | 007e213, Release 1.1 |
+| reset | either reset, of any width, clears the crossing FIFO | 48 pulses with no ring_clk edge inside, 24 on each reset alone, on RTL and both netlists | 007e213, Release 1.1 (bench, `test=reset_pulse`) |
 | reciprocal | faithful to 24 bits | 0 of 8,388,607 nonzero fractions unfaithful, worst error 11.26 of 128 units | e5cf87c, Reciprocal check |
-| mutants | 26 of 30, 14 of 20 in control | 100%, 100% in control | 183e0ac, Release 1.1 |
-| coverage | 90% of lines and branches | 98.8% of lines, 96.8% of branches | 183e0ac, Release 1.1 |
-| clock | 1.0 ns, setup at SS with 5% OCV | WNS +19.6 ps in `func`, +335.8 ps in `shift`, TNS 0 | 183e0ac, Release 1.1 |
-| hold at SS, TT and FF | no violation | +4.2 ps at FF, +6.0 ps at TT, +2.3 ps at SS | 183e0ac, Release 1.1 |
-| hold repair cells | at most 4,000 (a third of release 1.0's) | 1,215: 1,132 at the tree stage, +68 at global route, +15 in the ECO, all HB4xp67 | 183e0ac, Release 1.1 (own script) |
-| port-register skew | within 30 ps of the mean | 23.0 ps at SS, 15.4 ps at FF (own script); sign-off 30.2 ps (see Status) | 183e0ac, Release 1.1 |
-| clock-pin slew | at most 60 ps at TT | 35.6 ps | 183e0ac, Release 1.1 |
-| fanout | at most 24 loads per net | data nets 24 at most (`net9988`) (own script) | 183e0ac, Release 1.1 |
-| scan enable in shift | reaches every SE pin within the tester's bound at SS and FF | tree 1,252 ps of 4,764 ps allowed at SS, 664 of 4,895 ps at FF; hold slack +91.4 ps at SS, +35.5 ps at FF | 183e0ac, Release 1.1 (own script) |
-| outline | 207.36 x 172.80 um, 35,832 um2 at most | 35,832 um2 | 183e0ac, Release 1.1 |
-| utilization | 53% at sizing | 55.4% routed | 183e0ac, Release 1.1 |
-| cell count | about 50,000 placed; below release 1.0's 95,196 routed | 81,189 synthesized, 83,977 routed | 183e0ac, Release 1.1 |
-| standard-cell area | below release 1.0's 12,924 um2 | 12,154 um2 | 183e0ac, Release 1.1 |
-| SLVT share | at most 32% of cells | 8.29% | 183e0ac, Release 1.1 (own script) |
-| global and detailed route | no overflow, no router violation | overflow 0, router 0 (main route and ECO), sign-off routing check 0 | 183e0ac, Release 1.1 |
-| DRC | no marker beyond a stock block's | 0 (deck on 76 of 378 windows) | 183e0ac, Release 1.1 |
-| LVS | clean | pass | 183e0ac, Release 1.1 |
-| slew and capacitance | Liberty's and the SDC's limits | pass at SS, TT and FF | 183e0ac, Release 1.1 |
-| static IR drop | at most 3% per rail | 0.72%, ideal feed over the M9 pins | 183e0ac, Release 1.1 |
-| power | below release 1.0's 50.1 mW | 49.7 mW at TT over the workload's full-traffic window (SRAMs 22.7 mW from their Liberty) | 183e0ac, Release 1.1 |
-| equivalence, gate-level simulation, crossings | pass | pass | 183e0ac, Release 1.1 |
-| release | `SIGNOFF PASS` with nothing open | `SIGNOFF PASS` on the candidate database; not released, since its `make signoff` ended with status 2 (views' self-test) | 183e0ac, Release 1.1 (`--release`) |
+| mutants | 26 of 30, 14 of 20 in control | 100%, 100% in control | 007e213, Release 1.1 |
+| coverage | 90% of lines and branches | 98.8% of lines, 96.8% of branches | 007e213, Release 1.1 |
+| clock | 1.0 ns, setup at SS with 5% OCV | WNS +24.7 ps in `func`, +319.0 ps in `shift`, TNS 0 | 007e213, Release 1.1 |
+| hold at SS, TT and FF | no violation, and 6 ps left for flat timing at the top | +9.1 ps at FF, +16.4 ps at TT, +15.6 ps at SS; in `shift` +10.0 ps at FF | 007e213, Release 1.1 (sign-off; `scripts/check_hold_margin.tcl`) |
+| hold repair cells | at most 4,000 (a third of release 1.0's) | 1,334: 1,116 at the tree stage, +106 at global route, +112 in the ECO, all HB4xp67 | 007e213, Release 1.1 (own script) |
+| port-register skew | within 30 ps of the mean | 15.0 ps at SS, 11.3 ps at FF (own script); sign-off 22.3 ps | 007e213, Release 1.1 |
+| clock-pin slew | at most 60 ps at TT | 58.5 ps (see Status) | 007e213, Release 1.1 |
+| fanout | at most 24 loads per net | data nets 24 at most (`net9915`) (own script) | 007e213, Release 1.1 |
+| scan enable in shift | reaches every SE pin within the tester's bound at SS and FF | tree 1,320 ps of 4,884 ps allowed at SS, 718 of 4,918 ps at FF; hold slack +91.2 ps at SS, +31.4 ps at FF | 007e213, Release 1.1 (own script) |
+| outline | 207.36 x 172.80 um, 35,832 um2 at most | 35,832 um2 | 007e213, Release 1.1 |
+| utilization | 53% at sizing | 55.0% routed | 007e213, Release 1.1 |
+| cell count | about 50,000 placed; below release 1.0's 95,196 routed | 80,076 synthesized, 82,925 routed | 007e213, Release 1.1 |
+| standard-cell area | below release 1.0's 12,924 um2 | 12,026 um2 | 007e213, Release 1.1 |
+| SLVT share | at most 32% of cells | 8.23% | 007e213, Release 1.1 (own script) |
+| global and detailed route | no overflow, no router violation | overflow 0, router 0 (main route and ECO), sign-off routing check 0 | 007e213, Release 1.1 |
+| DRC | no marker beyond a stock block's | 0 (deck on 76 of 378 windows) | 007e213, Release 1.1 |
+| LVS | clean | pass | 007e213, Release 1.1 |
+| slew and capacitance | Liberty's and the SDC's limits | pass at SS, TT and FF | 007e213, Release 1.1 |
+| static IR drop | at most 3% per rail | 0.75% on VSS, 0.68% on VDD, ideal feed over the M9 pins | 007e213, Release 1.1 |
+| power | below release 1.0's 50.1 mW | 49.5 mW at TT over the workload's full-traffic window (SRAMs 22.7 mW from their Liberty) | 007e213, Release 1.1 |
+| equivalence, gate-level simulation, crossings | pass | pass | 007e213, Release 1.1 |
+| release | `SIGNOFF PASS` with nothing open | `SIGNOFF PASS`, 29 passed, nothing open | e80f275, Release 1.1 (`--release`) |
 
 The fixed latencies, the fanout limit, the scan shift and the reset
 simulation were also measured on the final netlist by the project's own
@@ -70,12 +68,12 @@ scripts (`make own-checks`), and the hand-off SDCs give sign-off's port
 slacks within 0.001 ps (`make views`). The own scripts are listed in the
 run record with their output.
 
-The block has about 84,000 cells against the first estimate of 50,000. The
-synthesized netlist already has 81,189. About 35,700 of them are the FP32
+The block has about 83,000 cells against the first estimate of 50,000. The
+synthesized netlist already has 80,076. About 35,700 of them are the FP32
 arithmetic (four 24x24 multipliers, five adders and the reciprocal), six
 26x16 multipliers scale the factor sums, and the three point buffer slots
 take about 3,300 cells each (run record Point buffer depth). The clock
-tree, the hold repair and the timing repair add about 3,000 cells after
+tree, the hold repair and the timing repair add about 1,500 cells after
 placement in release 1.1, against about 15,000 in release 1.0.
 
 ## Releases
@@ -83,14 +81,29 @@ placement in release 1.1, against about 15,000 in release 1.0.
 | release | commit | routed cells | hold repair cells | standard-cell area | power at TT | setup WNS at SS | hold WNS at FF | verdict |
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | 6369bf3 | 95,196 | 12,551 | 12,924 um2 | 50.1 mW | +26.5 ps | +2.5 ps | `SIGNOFF PASS` (Closure 3, `--release`) |
-| 1.1 candidate | 183e0ac | 83,977 | 1,215 | 12,154 um2 | 49.7 mW | +19.6 ps | +4.2 ps | `SIGNOFF PASS` (Release 1.1, `--release`), not released: `make signoff` status 2 |
+| 1.1 | e80f275 | 82,925 | 1,334 | 12,026 um2 | 49.5 mW | +24.7 ps | +9.1 ps | `SIGNOFF PASS` (Release 1.1, `--release`) |
 
 To rebuild a release, check out its commit into an empty work tree, point
 `build/` at an empty folder and run `make signoff`. The commits after a
 release's commit add only its records and documents.
 
-Release 1.1 keeps the RTL, the outline, the pin map and every limit of
-release 1.0 and changes only the flow:
+Release 1.1 keeps the outline, the pin edges and every limit of release
+1.0. The pins moved within their regions on each edge, because the flow
+places them by the netlist (integration notes, Pins). It repairs two
+defects of the RTL:
+
+- A reset pulse with no ring_clk edge inside, on either reset, let the
+  crossing FIFO's read side leave reset before the write pointer had
+  cleared, so old ring writes were applied again. The read side now leaves
+  reset only after the write side has (specification, Clocks and resets;
+  bench run `test=reset_pulse`).
+- With `BACKLOG_LIMIT` raised, the point queue wrote words with one point
+  to its SRAM and drained at about 0.8 points a cycle. A point now waits
+  for its partner, every word holds two points, and the queue drains at
+  one point a cycle at any limit (specification, Point backlog; bench run
+  `test=drain`).
+
+It changes the flow as follows:
 
 - Each SRAM is clocked early by the hold that its inputs need, from a stage
   of the register tree that the tree stage finds by timing
@@ -104,25 +117,35 @@ release 1.0 and changes only the flow:
   for the hold pass only.
 - A late clock buffer whose registers lie over 80 um from its parent is
   placed at the registers, which keeps their clock-pin slew under the
-  limit.
+  limit. A leaf buffer whose registers are all late is hung on its
+  parent's input net, and the tree builder's dummy-load buffers are passed
+  over.
+- The ECO repairs hold to 10 ps and routes the die again, and runs another
+  round, three at most, while hold at SS or FF is under the 6 ps margin
+  that flat timing at the top needs (specification, Timing closure).
+  `scripts/check_hold_margin.tcl` measures that margin on the final
+  database.
 - The scan enable tree is timed in shift at SS and FF against the tester's
   bound by the project's own script (`scripts/check_scan_enable.tcl`).
 
-The first build of release 1.1, at d0170d2, failed sign-off: the scan
-reordering had moved the `scan_out` port buffer, with functional loads that
-placement had hung on it, onto another flop, and a late clock buffer 99 um
-from its registers gave 71.4 ps of clock-pin slew at TT. Both are fixed in
-183e0ac (run record Release 1.1, first build).
+Earlier builds of release 1.1 are kept in the run records Release 1.1,
+first build (d0170d2, which failed equivalence and clock-pin slew) and
+Release 1.1, candidate (183e0ac, the flow without the RTL repairs, whose
+`make signoff` stopped in the views' self-test).
 
 ## Status
 
-Every check of the sign-off command passes on release 1.1's candidate
-database, and every own script passes on its final netlist. No item is open
-in `tb/pending`. Open: the clean `make signoff` and `--release` run at the
-commit that fixes the views' self-test, and the hand-off constraint checks
-on the release database, which that run includes. These limits remain, and none of them is a miss against the
-specification:
+Every check of the sign-off command passes on release 1.1's database, in
+full and with `--release`, and every own script passes on its final
+netlist. No item is open in `tb/pending`. These limits remain:
 
+- One bound of the specification is missed: the SRAM clock offset must
+  leave at least 150 ps of input setup slack at the worse corner, and
+  `u_record.u_batch2` and `u_batch3` keep 121.2 and 102.3 ps at SS on the
+  final database (151.0 and 162.4 ps at the tree stage, 19.5 and 31.6 ps
+  at global route). Their setup is met, and sign-off passes. The cause of
+  the loss after the tree stage was not traced (run record Release 1.1,
+  SRAM paths).
 - Every figure that involves the SRAMs rests on their typical-only Liberty
   and is an estimate, at SS and FF alike.
 - The static IR drop uses an ideal feed over every M9 pin shape, because the
@@ -131,28 +154,37 @@ specification:
   the standard-cell rows stopped the grid generator (PDN-0179).
 - The DRC deck runs on 76 of the die's 378 windows. The project's own via-pad
   check covers the power grid over the whole die.
-- `make signoff` took 2 h 22 min on this machine for release 1.1, with 12
-  threads for detailed routing and the ECO. The ECO routes the whole die
-  again from its guides once it has changed anything; routing only the
+- The clock-pin slew is 58.5 ps at TT, 1.5 ps under the 60 ps limit, at
+  `u_recip.c0_r5[1]`, whose leaf buffer the tree builder placed about
+  50 um from its 19 registers. A change elsewhere that moves that leaf can
+  break the limit, and the tree stage does not yet check clock-pin slew.
+- The flow fixes each pin group's region on its edge, not each pin's
+  position, so the positions move with the netlist. Release 1.1's pins
+  differ from release 1.0's on the same edges, and the integration notes
+  give the new spans. No pin placement file holds them for later releases.
+- The 6 ps hold margin rests on the specification's figure of 4 to 6 ps by
+  which flat timing at the top reads worse than the block alone. No run of
+  this project has timed the block flat inside a top.
+- `make signoff` took 3 h 57 min on this machine for release 1.1. Every
+  stage through the ECO ran on 12 threads, because `make final` builds the
+  router's stages as prerequisites of `make eco`, although the Makefile's
+  comment gives 4 to placement and 8 for the tree. The ECO routes the whole
+  die again from its guides once it has changed anything; routing only the
   changed nets and their neighbours was tried and stopped (run record
-  Hold 5). Repairing hold at global route to 20 ps, so that the ECO would
-  find nothing, put 7,999 endpoints under the margin and was stopped (run
-  record Release 1.1, first build).
-- The sign-off report's port skew figure is 30.2 ps, over the 30 ps of the
-  specification, while its clocks check passes and the project's script
-  puts every port register within 23.0 ps of its clock's mean at SS and
-  15.4 ps at FF. How the command forms that figure was not read.
+  Hold 5).
+- The sign-off report's port skew item bounds each port register's clock
+  arrival to 50 ps (5% of the period) from its clock's mean, and read
+  22.3 ps. The specification's 30 ps is held by the project's own script.
 - After the scan reordering, 18 chain crossings still capture on a flop
   clocked later than the launching one, because each chain keeps its last
   flop at its end; hold repair covers them.
-- The placement of a late clock buffer at its registers rests on one case
-  (99 um, four registers) and a threshold of 80 um set between it and the
-  next farthest buffer (69 um, one register).
+- The placement of a late clock buffer at its registers rests on the
+  candidate's case (99 um, four registers) and a threshold of 80 um. In
+  release 1.1 two such buffers stand 117 and 123 um from their parents, and
+  the clock-pin slew limit held.
 - The router's own count can miss a marker at a patch that it added itself,
   as the M3 corner-spacing marker of Route 1 and Route 2 showed. Sign-off's
   routing check covers it.
-- With `BACKLOG_LIMIT` raised far above its reset value, the point queue can
-  lag the backlog rule by a few cycles (specification, Point backlog).
 - The canonical order of edge corners is not built in the RTL, because it
   cannot change the result (specification, Half-edge lengths and factors).
 
@@ -218,7 +250,7 @@ through global placement takes about 16 minutes of it (synthesis 6, global
 placement 6) and `signoff run --early` about 2. On a clean clone of commit
 b32525a, with the branch-wise scan stitching, it took 22 minutes (1,303 s)
 while a detailed route ran on the same machine. On the landing of commit
-d0170d2 it passed in 1,171 s.
+d0170d2 it passed in 1,171 s, and on that of commit d1f3ad0 in 604 s.
 
 ## Building
 
