@@ -10,7 +10,8 @@ the second pass. It is one flat hard macro, `azolla_pcu`, in ASAP7 at
 
 **Release 1.1 is signed off.** It is commit e80f275 (see Releases). One
 `make signoff` on a clean checkout of commit 007e213, which differs from it
-only in the pending list and `runs/signoff.csv`, rebuilt the block from
+only in the pending list, `runs/signoff.csv` and the names of two run
+record files, rebuilt the block from
 synthesis to GDS, and the sign-off command passed it in full and then with
 `--release` at e80f275 (`SIGNOFF PASS`), with every own script passing (run
 record Release 1.1). Against release 1.0 it has 1,334 hold repair cells instead of
@@ -28,8 +29,9 @@ commit 007e213, recorded in the run record Release 1.1 in `runs/`. It
 rebuilt every stage from synthesis to GDS, the post-route ECO included, ran
 the sign-off command in full, and then the views and the project's own
 scripts. The `--release` run followed on the same database at commit
-e80f275, which differs from 007e213 only in `tb/pending` and
-`runs/signoff.csv`. Timing figures that involve the SRAMs rest on their
+e80f275, which differs from 007e213 only in `tb/pending`,
+`runs/signoff.csv` and the names of the candidate's run record and
+picture. Timing figures that involve the SRAMs rest on their
 typical-only Liberty, so they are estimates.
 
 | target | specification | measured | commit, run |
